@@ -26,3 +26,6 @@ NETSIM_RUN = tools/netsim.sh
 # the cells of failing paths.
 TREE_OPTIONS = -max_skew 30
 ECO_OPTIONS = -few_cells
+
+# Settings of the place-and-route tool's own, sourced by each layout stage that repairs
+PNR_SETTINGS = tools/pnr_settings.tcl
