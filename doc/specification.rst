@@ -596,7 +596,14 @@ above the shortest.
 A lockup latch, transparent while the clock is low (``DLLx1``), stands at
 every partition exit, at every change between the core clock tree and the AXI
 domain's tree, and wherever two consecutive scan cells lie more than 40 um
-apart. The wires from a scan input pin to the first cell and from the last
+apart. The latch of a partition exit is a top cell beside the first flop of
+the top segment and runs on that flop's clock. The wire from the partition's
+``scan_out`` on its north edge to the band is about 200 um long, and ends at
+the latch, which closes a full cycle after the partition's last flop
+launches; the latch's own half cycle then covers only the short wire to the
+flop beside it. A latch at the partition's end, as first built, had to carry
+the long wire in its half cycle and missed setup by 131.8 ps at SS in
+``func``, ``capture`` and ``mbist`` (the top's sign-off run of d88ecdb). The wires from a scan input pin to the first cell and from the last
 cell to a scan output pin are port wires, buffered like any other.
 
 The stitched netlists of both levels (the netlist tests' ``scan-shift-top``

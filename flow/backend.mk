@@ -11,14 +11,16 @@ BLOCK_LEFS_syg_bank = $(ASAP7)/lef/fakeram_256x128.lef
 BLOCK_LEFS_syg_top = $(ASAP7)/lef/fakeram_256x128.lef $(BUILD)/views/fakeregfile_128x64.lef $(BUILD)/syg_bank/abstract/syg_bank.lef
 BLOCK_GDS_syg_bank =
 BLOCK_GDS_syg_top = $(BUILD)/syg_bank/final.gds
-# The tool settings may give the tree and the ECO repair options of the router's own.
+# The tool settings may give the tree and the ECO repair options of the router's own, and a file of its
+# own settings that each repairing stage sources.
 TREE_OPTIONS ?=
 ECO_OPTIONS ?=
+PNR_SETTINGS ?=
 # ROUTE_KEEP_GOING = 1 runs on through an unclosed detailed route, for a pass that only measures.
 ROUTE_KEEP_GOING ?= 0
 BACKEND_ENV = FLOW_BUILD=$(BUILD)/$(1) FLOW_LEVEL=$(1) FLOW_PARTITION=$(BUILD)/syg_bank/abstract FLOW_THREADS=$(THREADS) \
   FLOW_ROUTE_THREADS=$(ROUTE_THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)" FLOW_ECO_OPTIONS="$(ECO_OPTIONS)" \
-  FLOW_ROUTE_KEEP_GOING=$(ROUTE_KEEP_GOING)
+  FLOW_ROUTE_KEEP_GOING=$(ROUTE_KEEP_GOING) FLOW_PNR_SETTINGS="$(PNR_SETTINGS)"
 
 .PHONY: backend-bank backend-top views-bank eco-bank eco-top signoff-bank signoff-top slack-bank slack-top
 
@@ -34,7 +36,7 @@ merge_gds = @echo "layout: $(1) GDS merge of $(2).def"; \
 # $(1) level, $(2) script, $(3) database written, $(4) stamp of the stage before, $(5) database read
 define backend_stage
 $(BUILD)/$(1)/$(3).stamp: $(BUILD)/$(1)/$(5).odb FORCE
-	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_func.sdc $(EXTRA_$(1)) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
+	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_func.sdc $(EXTRA_$(1)) $(PNR_SETTINGS) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	@echo "layout: $(1) $(2)"

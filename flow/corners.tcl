@@ -37,6 +37,13 @@ foreach corner $corners {
     }
 }
 
+# Settings of the place-and-route tool's own, in the file that the tool settings name
+proc read_tool_settings {} {
+    if {[info exists ::env(FLOW_PNR_SETTINGS)] && $::env(FLOW_PNR_SETTINGS) ne ""} {
+        source $::env(FLOW_PNR_SETTINGS)
+    }
+}
+
 # Read the constraints of the flow
 # Hold repair must also see the shift paths into the scan inputs, so scan_en is freed from its case analysis.
 # The clock gates stay under test_mode 0, since a gate held on passes no edge in the timer.
@@ -51,6 +58,7 @@ proc read_flow_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    read_tool_settings
 }
 
 # Report each clock's mean insertion at its registers, and the partitions' clock pins

@@ -38,11 +38,11 @@ define stage
 $(SHORT_$(1))-$(2): $(BUILD)/$(1)/$(3)_$(2).odb
 
 $(BUILD)/$(1)/$(3)_$(2).stamp: $(5) FORCE
-	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/views.tcl flow/settings_$(1).tcl constraints/$(1).sdc $(EXTRA_$(1))
+	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/views.tcl flow/settings_$(1).tcl constraints/$(1).sdc $(EXTRA_$(1)) $(PNR_SETTINGS)
 
 $(BUILD)/$(1)/$(3)_$(2).odb: $(BUILD)/$(1)/$(3)_$(2).stamp
 	@echo "layout: $(1) $(2)"
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PARTITION=$(BUILD)/syg_bank/abstract $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(3)_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(3)_$(2).log; false)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PARTITION=$(BUILD)/syg_bank/abstract FLOW_PNR_SETTINGS="$(PNR_SETTINGS)" $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(3)_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(3)_$(2).log; false)
 endef
 
 # The top follows the content of the partition's views, placed or routed, whichever was written last

@@ -2,6 +2,7 @@
 
 source flow/views.tcl
 read_db $build/6_scan.odb
+read_tool_settings
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer

@@ -96,7 +96,7 @@ proc segment_ends {segment} {
     list $start [$block findBTerm "scan_out\[$segment\]"]
 }
 
-# Add a lockup latch on the clock of the cell before it
+# Add a lockup latch on the given clock
 proc add_latch {name clock_net input_net place} {
     global block latch_master dbu
     set latch [odb::dbInst_create $block $latch_master $name]
@@ -112,7 +112,9 @@ proc add_latch {name clock_net input_net place} {
 
 # Stitch each segment
 # A lockup latch goes in where the clock tree changes, where a hop spans more than the limit, and at the
-# end of every partition segment, which leaves the partition.
+# start of every top segment, where the chain leaves a partition. That latch stands beside the segment's
+# first flop on that flop's clock, so that its half cycle covers a short wire; the long wire from the
+# partition's scan output ends at the latch, which closes a full cycle after the partition launches.
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# segment position kind instance x_um y_um"
 set latches 0
@@ -122,6 +124,13 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     set position 0
     foreach flop [lindex $order $segment] {
         lassign $flop inst x y tree
+        if {$previous eq {} && $level eq "syg_top"} {
+            set latch [add_latch scan_lockup_${segment}_$latches [[$inst findITerm CLK] getNet] $net [list $x $y]]
+            puts $chain_file "$segment $position latch [$latch getName] [format %.2f $x] [format %.2f $y]"
+            set net [[$latch findITerm Q] getNet]
+            incr position
+            incr latches
+        }
         if {$previous ne {}} {
             lassign $previous last_inst last_x last_y last_tree
             if {$tree ne $last_tree || [distance [list $last_x $last_y] [list $x $y]] > $scan_hop_limit} {
@@ -139,16 +148,6 @@ for {set segment 0} {$segment < $segments} {incr segment} {
         set previous $flop
         incr position
     }
-    if {$level eq "syg_bank"} {
-        lassign $previous last_inst last_x last_y
-        set pin [[lindex [$port getBPins] 0] getBBox]
-        set place [list [expr {($last_x + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu) / 2}] [expr {($last_y + [$pin yMin] / double($dbu)) / 2}]]
-        set latch [add_latch scan_lockup_${segment}_$latches [[$last_inst findITerm CLK] getNet] $net $place]
-        puts $chain_file "$segment $position latch [$latch getName] [format %.2f [lindex $place 0]] [format %.2f [lindex $place 1]]"
-        set net [[$latch findITerm Q] getNet]
-        incr latches
-    }
-
     # Hand the port from its tie cell to the chain
     set old [$port getNet]
     if {$old ne "NULL"} {

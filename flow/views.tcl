@@ -29,3 +29,10 @@ if {$level eq "syg_top"} {
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
     read_liberty $::env(FLOW_PARTITION)/syg_bank_ss.lib
 }
+
+# Settings of the place-and-route tool's own, in the file that the tool settings name
+proc read_tool_settings {} {
+    if {[info exists ::env(FLOW_PNR_SETTINGS)] && $::env(FLOW_PNR_SETTINGS) ne ""} {
+        source $::env(FLOW_PNR_SETTINGS)
+    }
+}

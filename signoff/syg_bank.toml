@@ -40,7 +40,7 @@ reason = "scan flops, chains and lockup latches are added in the layout flow"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches end the chain segments that leave the partition"
+reason = "lockup latches join chain hops of more than 40 um; the latch of a partition exit is a top cell"
 
 # Port budgets of the partition, as its constraints give them
 [[timing.port]]
