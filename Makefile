@@ -42,10 +42,10 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 .PHONY: signoff-bench-bank signoff-bench-top early-bank early-top ci
 
 signoff-bench-bank:
-	$(SIGNOFF) run signoff/syg_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/syg_bank.bench
+	$(SIGNOFF) run signoff/syg_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_bank.bench
 
 signoff-bench-top:
-	$(SIGNOFF) run signoff/syg_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/syg_top.bench
+	$(SIGNOFF) run signoff/syg_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_top.bench
 
 early-bank: place-bank
 	$(SIGNOFF) run signoff/syg_bank.toml --early $(BUILD)/syg_bank/8_stitch.def --out $(SIGNOFF_OUT)/syg_bank.early

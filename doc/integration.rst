@@ -191,7 +191,9 @@ mode, and the table gives every pin that the tester or the chip must hold.
      - ``out_ready`` high, ``in_valid`` low
 
 In ``shift`` and ``capture`` the AXI logic runs on ``clk`` through the test
-clock multiplexer, so ``axi_clk`` is not used. Every clock gate is open, and
+clock multiplexer, so ``axi_clk`` is not used; the table holds it low, and
+the top bench's ``registers`` run also accesses the registers in test mode
+with it held high, to show that the multiplexer ignores it. Every clock gate is open, and
 the reset synchronizers are bypassed, so ``rst_n`` and ``axi_rst_n`` reach the
 logic straight from their pins. The tester may change ``scan_in`` up to 4 ns
 after a ``clk`` edge, and ``scan_out`` is valid 4 ns before the next edge.

@@ -92,11 +92,11 @@ SIGNOFF_BUILD_CHECK = $(if $(filter build,$(BUILD)),,$(error sign-off reads buil
 
 signoff-bank: backend-bank
 	$(SIGNOFF_BUILD_CHECK)
-	$(SIGNOFF) run signoff/syg_bank.toml --out $(SIGNOFF_RUNS)/syg_bank
+	$(SIGNOFF) run signoff/syg_bank.toml --record --out $(SIGNOFF_RUNS)/syg_bank
 
 signoff-top: backend-top
 	$(SIGNOFF_BUILD_CHECK)
-	$(SIGNOFF) run signoff/syg_top.toml --out $(SIGNOFF_RUNS)/syg_top
+	$(SIGNOFF) run signoff/syg_top.toml --record --out $(SIGNOFF_RUNS)/syg_top
 
 slack-bank: backend-bank
 	$(SIGNOFF_BUILD_CHECK)

@@ -44,6 +44,16 @@ proc read_tool_settings {} {
     }
 }
 
+# Repair slew, load and fanout with test_mode free and a slew margin
+# Under its case analysis the timer gives test_mode's nets no slew, and the net runs from the north edge
+# to the band's clock gates, where sign-off judges its slew in every mode. The margin covers the step from
+# the global routes to sign-off's extraction.
+proc repair_design_all_nets {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Read the constraints of the flow
 # Hold repair must also see the shift paths into the scan inputs, so scan_en is freed from its case analysis.
 # The clock gates stay under test_mode 0, since a gate held on passes no edge in the timer.

@@ -59,7 +59,7 @@ write_summary cts_built
 
 # Repair setup at the slow corner and hold at the fast one
 # The margins cover the routed wires and the partition's flat timing at the top.
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -31,5 +31,7 @@ report_checks -path_delay max -corner ss -group_path_count 20 > $build/reports/f
 report_checks -path_delay min -corner ff -group_path_count 20 > $build/reports/final_hold.txt
 report_clock_skew > $build/reports/final_skew.txt
 report_clock_latency > $build/reports/final_latency.txt
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
+set_case_analysis 0 [get_ports test_mode]
 write_summary final

@@ -18,7 +18,7 @@ global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 write_summary grt_before_repair
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
