@@ -35,6 +35,9 @@ include tools/tools.mk
 # Flat timing across the hierarchy
 -include tests/flat.mk
 
+# Power and static IR drop of the top
+-include tests/power.mk
+
 # Sign-off runs
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff-runs
