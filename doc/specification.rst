@@ -861,7 +861,11 @@ each ``fakeregfile_128x64``, 69 mW for the 26 (estimate). The logic's power
 comes from the workload runs of the two benches.
 
 Bumps for each rail stand on a 50 um pitch, which gives 9 to 10 columns and 4
-to 5 rows of them over the die. M8 and M9 carry the top's mesh. A partition's
+to 5 rows of them over the die. The two rails share rows, with the first row
+over the band, and their columns alternate half a pitch apart. Each 16 um pad
+is centred on two M9 straps of its own rail. With the ground bumps half a
+pitch off in both directions, as first planned, no ground bump stood over the
+band and each covered one strap, and the top's own drop on VSS was 2.91%. M8 and M9 carry the top's mesh. A partition's
 grid has M1 and M2 rails and M5 and M6 straps, which cross its macros and join
 their M4 supply pins, and its supply pins are on M6. The band has the same
 grid. The top's M7 straps run north and south, so they cross every

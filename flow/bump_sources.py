@@ -7,6 +7,7 @@ import sys
 BUMP_PITCH_UM = 50.0
 PAD_HALF_UM = 8.0
 PAD_ROWS_UM = (-6.0, 0.0, 6.0)
+ROW_OFFSET_UM = 25.0
 
 def read_straps(def_path, layer):
     units = 1000
@@ -35,14 +36,20 @@ def read_straps(def_path, layer):
                         straps[net].append((x1, min(y1, y2), max(y1, y2)))
     return die, straps
 
-def feed_points(die, straps, net, offset):
+def pad_centre(straps, x):
+    # Centre the pad between the two straps of its rail nearest the grid point, so that it covers both
+    nearest = sorted(straps, key=lambda strap: abs(strap[0] - x))[:2]
+    return sum(strap[0] for strap in nearest) / len(nearest)
+
+def feed_points(die, straps, net, x_offset):
     points = []
-    x = offset
+    x = x_offset
     while x < die[0]:
-        y = offset
+        centre = pad_centre(straps[net], x)
+        y = ROW_OFFSET_UM
         while y < die[1]:
             for strap_x, low, high in straps[net]:
-                if abs(strap_x - x) <= PAD_HALF_UM:
+                if abs(strap_x - centre) <= PAD_HALF_UM:
                     for step in PAD_ROWS_UM:
                         if low <= y + step <= high:
                             points.append((strap_x, y + step))
@@ -50,10 +57,11 @@ def feed_points(die, straps, net, offset):
         x += BUMP_PITCH_UM
     return points
 
-# Place each rail's bumps on its own 50 um grid, the two grids half a pitch apart
+# Place each rail's bumps on its own 50 um grid, in the same rows and half a pitch apart along them
+# Both rails then have a row over the band, whose cells draw most of the top's current.
 die, straps = read_straps(sys.argv[1], "M9")
-for net, offset in (("VDD", BUMP_PITCH_UM / 2), ("VSS", BUMP_PITCH_UM)):
-    points = feed_points(die, straps, net, offset)
+for net, x_offset in (("VDD", BUMP_PITCH_UM / 2), ("VSS", BUMP_PITCH_UM)):
+    points = feed_points(die, straps, net, x_offset)
     print(f"bumps: {net} {len(points)} feed points", file=sys.stderr)
     listed = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
     print(f"sources.{net} = [{listed}]")
