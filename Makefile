@@ -56,9 +56,9 @@ early-bank: place-bank
 early-top: synth-top views-bank $(BUILD)/views/fakeregfile_128x64.lef
 	$(SIGNOFF) run signoff/syg_top.toml --early $(BUILD)/syg_top/synth.v --out $(SIGNOFF_OUT)/syg_top.early
 
-# Every level from a clean checkout to GDS, the sign-off of both and the own netlist tests
+# Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests, flat timing and the top's power check
 .PHONY: signoff
-signoff: signoff-bank signoff-top netlist-tests flat-timing
+signoff: signoff-bank signoff-top netlist-tests flat-timing top-power-ir
 
 # What CI runs, one step after another, with a count at the end
 CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \
