@@ -4,6 +4,8 @@ ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 SIGNOFF_RUNS ?= $(BUILD)/signoff-runs
+# Cores of each whole sign-off run
+SIGNOFF_JOBS ?= 8
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -92,11 +94,11 @@ SIGNOFF_BUILD_CHECK = $(if $(filter build,$(BUILD)),,$(error sign-off reads buil
 
 signoff-bank: backend-bank
 	$(SIGNOFF_BUILD_CHECK)
-	$(SIGNOFF) run signoff/syg_bank.toml --record --out $(SIGNOFF_RUNS)/syg_bank
+	$(SIGNOFF) run signoff/syg_bank.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/syg_bank
 
 signoff-top: backend-top
 	$(SIGNOFF_BUILD_CHECK)
-	$(SIGNOFF) run signoff/syg_top.toml --record --out $(SIGNOFF_RUNS)/syg_top
+	$(SIGNOFF) run signoff/syg_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/syg_top
 
 slack-bank: backend-bank
 	$(SIGNOFF_BUILD_CHECK)
