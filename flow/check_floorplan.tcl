@@ -59,8 +59,8 @@ if {$level eq "syg_bank"} {
     judge utilization [expr {abs($utilization - 100 * $utilization_target) <= 3}] \
         [format "%.1f%% of the core (target %.0f%%, within 3 points)" $utilization [expr {100 * $utilization_target}]]
 } else {
-    judge outline [expr {abs($die_width / $die_height - $aspect) <= 0.02 * $aspect}] \
-        [format "die %.2f x %.2f um, %.3f:1 (target %.1f:1 within 2%%)" $die_width $die_height [expr {$die_width / $die_height}] $aspect]
+    judge outline [expr {abs($die_width - $aspect * $die_height) <= 0.054}] \
+        [format "die %.3f x %.3f um, %.4f:1 (target %.1f:1 within one site)" $die_width $die_height [expr {$die_width / $die_height}] $aspect]
 }
 
 # Macro places and orientations
