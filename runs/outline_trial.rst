@@ -17,15 +17,16 @@ missed hold at FF in ``shift`` and ``capture``::
 In the test modes the AXI registers run on ``clk`` through the test clock multiplexer, so their
 clock arrives about 45 ps after that of the core register that the input delay refers to. The flow
 repairs hold in ``func`` alone, where those registers are on ``axi_clk``, so these write-data inputs
-keep only the margin that placement happens to leave. On the layout of c8eb3a5 the same endpoints
-have +6.2 ps, which is the top's worst hold at FF.
+keep only the margin that placement happens to leave. On the layout of c8eb3a5 they are not among
+the worst paths, and the worst hold at FF in these modes is +6.2 ps, on a scan input into a
+partition.
 
 ===========================  =============  =============
 Top                          c8eb3a5        0e887f8
 ===========================  =============  =============
 die (um)                     462.888        463.320
 ratio                        1.998:1        2.000:1
-hold at FF, shift/capture    +6.2 ps        -1.85 ps
+worst hold, shift/capture    +6.2 ps        -1.85 ps
 flow hold at FF (func)       +5.8 ps        +4.5 ps
 ===========================  =============  =============
 
