@@ -75,8 +75,11 @@ Findings
      - serious
      - The partition bench has a ``workload`` run that replays one bank's
        share of the flood.
-     - partition ``workload``, sign-off power and ir at both levels
-       (planned)
+     - partition ``workload``: 33.2 mW and a drop of 0.30% on VDD and 0.28%
+       on VSS in the partition's sign-off of c8eb3a5. The top's power and
+       ir checks cannot run (``signoff/pending``), and the top's own check
+       (``make top-power-ir``) gives 1.44% on VDD and 1.46% on VSS at flood
+       power
    * - 1.6
      - The guard failed open. It took traffic about 260 cycles after
        ``rst_n`` under a reset-value key, where one valid RST lists every
@@ -103,8 +106,8 @@ Findings
      - serious
      - The budget counts from the falling edge of ``tck``, with the reason
        written beside the constraint.
-     - sign-off slack on ``tdo`` in ``func`` and ``mbist``, sign-off
-       exceptions (planned)
+     - sign-off slack on ``tdo`` of +9.53 ns at SS in ``func``, ``capture``
+       and ``mbist``, and exceptions passed, on the top of c8eb3a5
    * - 1.9
      - A self-test started in mid-traffic overwrote the buffer and the tables.
        After a core reset the TAP's held start began the test again over the
@@ -140,7 +143,8 @@ Findings
      - The AXI domain closes at the core period in ``capture``. Capture ports
        are constrained as the tester drives them, with the reason written.
        ``tck`` is listed.
-     - sign-off slack in ``capture``, sign-off exceptions (planned)
+     - sign-off slack in ``capture`` met at SS and FF (hold +6.2 ps), and
+       exceptions passed, on the top of c8eb3a5
    * - 1.13
      - At 187 + 51 um the row met the north edge, and the top, limited to M7
        over the partitions, could not reach their north-edge scan ports.
@@ -188,7 +192,7 @@ Findings
        outputs.
      - top ``resets`` (each reset alone in mid-traffic, nothing taken after
        the window, an access in the first cycle after release), sign-off
-       slack (planned)
+       slack met in every mode on the top of c8eb3a5
    * - 2.5
      - A synchronized ``trst_n`` release held the TAP in reset for two
        ``tck`` edges. The tester's TMS sequence 0, 1, 0, 0 then left the TAP
@@ -255,7 +259,8 @@ Review of the changed plan
      - The top holds its internal core reset for 8 more cycles after the
        synchronizer releases it, so the partitions are clear before the
        return path leaves reset.
-     - top ``resets`` with a short ``rst_n`` pulse (planned)
+     - top ``resets`` with a one-cycle ``rst_n`` pulse (read not taken
+       before the 15th edge, reset values, a listed source challenged again)
    * - 3.4
      - AXI ready outputs gated directly by the core's internal reset are
        timed at one core period, which leaves 943 - 940 - 30 = -27 ps to the
@@ -335,7 +340,7 @@ requirements and the specification and interface documents.
      - minor
      - The 54% is stated as the floorplan's utilization from the synthesized
        netlist. The floorplan check allows 3 points above it, and the routed
-       partition measures 55.8%.
+       partition measures 55.6% (sign-off of c8eb3a5).
      - floorplan check in CI (``check-floorplan``), partition sign-off
        ``placement``
    * - 4.2
@@ -344,22 +349,25 @@ requirements and the specification and interface documents.
      - serious for the plan, none for the flow
      - The power grid script already joins them from the top's vertical M7
        straps, which cross every M6 pin. The specification now says so.
-     - top sign-off ``grid`` (planned: the top has no routed layout yet)
+     - top sign-off ``grid`` and ``lvs`` passed on c8eb3a5
    * - 4.3
      - On their side, the register files' M4 supply stripes run north and
        south, parallel to the band's M5 straps, so a file can be left with a
        rail that no strap reaches.
      - serious
-     - Open. The register files' orientation and their pin access are being
-       reworked, because detailed routing also leaves markers at their pin
-       edge. The grid check judges every supply pin.
-     - top sign-off ``grid`` and ``routing`` (planned)
+     - Each register file has M6 straps of its own, about 100 vias a rail,
+       and a derived view trims its M4 supply bars to the obstruction so
+       that its pins can be entered.
+     - top sign-off ``grid``, ``macros``, ``lvs`` and ``routing`` passed on
+       c8eb3a5
    * - 4.4
      - The die is 462.89 x 231.66 um, a ratio of 1.998, and the band is not a
        whole number of rows.
      - minor
-     - Open, listed with the top's floorplan work.
-     - floorplan check in CI (``check-floorplan-top``)
+     - Open. Widening the core to the snapped rows gives exactly 2:1, but
+       that layout missed hold by 1.85 ps at FF in ``shift`` and ``capture``
+       on AXI write-data inputs, so the layout of c8eb3a5 stands.
+     - floorplan check (``check-floorplan-top``), whose outline item fails
    * - 4.5
      - Figures left from before the change: a 13-cycle round trip in the
        budgets, one register stage on the return path, and chain lengths

@@ -606,11 +606,11 @@ the long wire in its half cycle and missed setup by 131.8 ps at SS in
 ``func``, ``capture`` and ``mbist`` (the top's sign-off run of d88ecdb). The wires from a scan input pin to the first cell and from the last
 cell to a scan output pin are port wires, buffered like any other.
 
-The stitched netlists of both levels (the netlist tests' ``scan-shift-top``
-run on the placement of b5b9acb) give partition segments of 350 and 351 flops
-and top segments of 319 and 320, so the chains hold 669 to 671 flops. A
-pattern then shifts in about 6.7 us at 100 MHz, and the two flops of imbalance
-are 0.3% of a chain, well inside the 3% limit.
+The final netlists of both levels (the netlist tests' ``scan-shift-top``
+run on the layout of c8eb3a5) give partition segments of 350 and 351 flops
+and top segments of 361 and 362, so the chains hold 711 to 713 flops and 3 to
+37 lockup latches. A pattern then shifts in about 7.1 us at 100 MHz, and the
+two flops of imbalance are 0.3% of a chain, well inside the 3% limit.
 
 
 Self-test
@@ -743,7 +743,7 @@ the clock tree:
     free height = 1150 x 1.3 / 42       = 35.6 um above the register files
     band        = 8.36 + 35.6           = 44.0 um, 44.22 on the row grid
     height      = 1.08 + 44.22 + 179.28 + 6 + 1.08 = 231.66 um
-    width       = 2 x height            = 462.89 um
+    width       = 462.89 um, 8 sites short of 2 x height (463.32 um)
     end margins = (462.89 - 2 x 1.08 - 422.47) / 2 = 19.13 um at each end of the row
 
 .. list-table::
@@ -755,7 +755,7 @@ the clock tree:
    * - partition
      - 98.12 x 179.28 um, core 95.96 x 177.12 um
    * - die
-     - 462.89 x 231.66 um (107,233 um2, 2:1)
+     - 462.89 x 231.66 um (107,233 um2, 1.998:1)
    * - channels
      - 10 um
    * - north strip

@@ -25,6 +25,8 @@ Run                        Commit        Level     Stage      WNS (ps)  TNS (ps)
 `regfile_access`_          b7d0db6 [5]_  syg_top   grt [4]_   +34.8     0          +10.1     0           81,028
 `bank_signoff`_            d5cf024 [6]_  syg_bank  sign-off   +126.3    0          +11.2     0           9,414
 `top_routed`_              d88ecdb [7]_  syg_top   final      +39.0     0          +11.8     0           80,997
+`signoff_c8eb3a5`_         c8eb3a5 [8]_  syg_bank  sign-off   +57.9     0          +7.1      0           9,452
+`signoff_c8eb3a5`_         c8eb3a5 [8]_  syg_top   sign-off   0 [9]_    0          +6.2      0           80,047
 =========================  ============  ========  =========  ========  =========  ========  ==========  =============
 
 Area counts the standard cells and the macros (for the top, the four partitions too). The die of the
@@ -57,5 +59,11 @@ partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in `placed
 .. _tag_gap: tag_gap.rst
 .. _band_wires: band_wires.rst
 .. _regfile_access: regfile_access.rst
+.. [8] Sign-off over every mode at SS, TT and FF; area is the flow's final cell and macro area. The
+   top is SIGNOFF OPEN on its power and IR rows alone.
+.. [9] Time borrowed by the partition-exit lockup latches; the worst register endpoint is +37.6 ps
+   in the flat timing check.
+
 .. _bank_signoff: bank_signoff.rst
+.. _signoff_c8eb3a5: signoff_c8eb3a5.rst
 .. _top_routed: top_routed.rst
