@@ -34,3 +34,10 @@ The run was stopped after its routing check, and the layout of c8eb3a5 stands. T
 taken back, while the strict outline item stays in the floorplan check, which therefore fails on the
 top (``check-floorplan-top``: die 462.888 x 231.660 um, 1.9981:1). Closing both needs hold repair of
 the test modes in the flow, or an ECO on the routed top that reads the ``capture`` constraints.
+
+A second trial took the 2:1 floorplan with one more hold pass after the mission-mode repair at global
+route, with ``test_mode`` held at 1 under the mission constraints. That pass found 105 endpoints,
+inserted 1,991 hold buffers in two rounds and left setup at -208.6 ps, so the route stage stopped on
+its 5% limit. Under the mission constraints the AXI inputs keep their delays on ``axi_clk``, which no
+longer reaches the AXI registers once the multiplexer selects ``clk``, so that pass did not stand for
+``capture``. A hold pass for the test modes needs their own constraints loaded.
