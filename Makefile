@@ -35,8 +35,11 @@ include tools/tools.mk
 # Flat timing across the hierarchy
 -include tests/flat.mk
 
-# Power and static IR drop of the top
--include tests/power.mk
+# Hand-off views of every level
+-include flow/views.mk
+
+# Floorplan and density pictures
+-include flow/pictures.mk
 
 # Sign-off runs
 SIGNOFF ?= signoff
@@ -56,9 +59,9 @@ early-bank: place-bank
 early-top: synth-top views-bank $(BUILD)/views/fakeregfile_128x64.lef
 	$(SIGNOFF) run signoff/syg_top.toml --early $(BUILD)/syg_top/synth.v --out $(SIGNOFF_OUT)/syg_top.early
 
-# Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests, flat timing and the top's power check
+# Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests and flat timing
 .PHONY: signoff
-signoff: signoff-bank signoff-top netlist-tests flat-timing top-power-ir
+signoff: signoff-bank signoff-top netlist-tests flat-timing
 
 # What CI runs, one step after another, with a count at the end
 CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \

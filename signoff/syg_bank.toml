@@ -1,5 +1,5 @@
 # Troon-SYG bank partition: sign-off configuration
-include = "signoff/syg_bank.limits.toml"
+include = ["signoff/syg_bank.limits.toml", "signoff/syg_bank.faults.toml"]
 design = "designs/syg_bank.json"
 patience = 3
 

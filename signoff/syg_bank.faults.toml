@@ -1,0 +1,2 @@
+# Troon-SYG bank: faults planted in the own checks
+# Troon-SYG partition: faults planted in the own checks
