@@ -1,2 +1,51 @@
 # Troon-SYG top: faults planted in the own checks
-# Troon-SYG level: faults planted in the own checks
+
+# Floorplan and scan check
+# The scan inputs of chains 1 and 9 change places, so each stands over the other's partition. The outline
+# item fails on the layout of c8eb3a5 (die 1.998:1), so the command passes when that is the only failure.
+[[fault]]
+name = "swapped_scan_pins"
+build = "make -f tests/faults/plant.mk swap-scan-pins-top"
+command = "make -o build/syg_top/8_stitch.odb check-floorplan-top | tee build/check_floorplan_top.log || grep -qx 'check: FAILED 1: outline' build/check_floorplan_top.log"
+says = "check: FAIL pin_sides"
+release = true
+needs = ["build/syg_top/8_stitch.odb"]
+
+# Scan shift through all 32 chains
+# The routed netlist feeds the flop after position 10 of top segment 20 from that flop's own scan input.
+[[fault]]
+name = "dropped_scan_flop"
+build = "tclsh tests/faults/drop_scan_flop.tcl build/syg_top/final.v build/syg_top/scan_chains.txt 20 10"
+command = "make scan-shift-top"
+says = ": FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top/final.v"]
+
+# March C- through the TAP
+[[fault]]
+patch = "tests/faults/regfile_stuck_bit.patch"
+command = "make mbist-tap-top"
+says = "expected 00000000000000000000000000: FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top/final.v"]
+
+# Four-state reset check
+# Both flops of the AXI reset synchronizer have their reset pins tied high, so the AXI logic never resets.
+[[fault]]
+name = "axi_reset_sync_tied_off"
+build = "tclsh tests/faults/tie_pin.tcl build/syg_top/final.v RESETN \"1'b1\" 'u_axi_reset.stage1_n$_DFF_PN0_' 'u_axi_reset.stage2_n$_DFF_PN0_'"
+command = "make xcheck-top"
+says = "samples unknown: FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top/final.v"]
+
+# Flat timing across the hierarchy
+# The functional constraints take 300 ps more setup uncertainty. The sign-off runs' own folders are not
+# copied with the project, so the check reads the layout builds and their one extraction.
+[[fault]]
+name = "tight_clock"
+build = "cat tests/cases/flat_tight_clock.sdc >> constraints/syg_top_func.sdc"
+command = "make flat-timing FLAT_TOP=build/syg_top FLAT_BANK=build/syg_bank FLAT_MODES=func FLAT_CORNERS=SS"
+says = "flat: FAIL setup"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_bank/final.spef", "build/syg_top/final.v", "build/syg_top/final.spef"]
