@@ -5,9 +5,13 @@ Troon-SYG integration notes
 Troon-SYG is delivered as one hard block, ``syg_top``, which holds four copies
 of the hardened bank partition ``syg_bank``. The chip places sixteen of them,
 one beside each 400GbE port, between that port's ingress and egress
-pipelines. These notes tell you how to clock, reset, place, test and start
-the block. The ports and registers are defined in the Troon-SYG interface, and
+pipelines. The ports and registers are defined in the Troon-SYG interface, and
 the design, floorplan and budgets in the Troon-SYG specification.
+
+Positions and layout figures in these notes come from the layout of commit
+c8eb3a5, built from a clean checkout with ``make signoff``. The LEF and
+Liberty views that you receive are built from the release commit, and they are
+the reference for positions and delays.
 
 
 Clocks
@@ -15,20 +19,24 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 14 14 16 56
 
    * - Pin
+     - Period
      - Frequency
-     - Relation
+     - Relation at the pins
    * - ``clk``
+     - 0.943 ns
      - 1.06 GHz
      - core clock
    * - ``axi_clk``
+     - 1.886 ns
      - 530 MHz
-     - derived from the source of ``clk``, rising edges aligned with every
-       other rising edge of ``clk``
+     - same source as ``clk`` at half its rate, each rising edge aligned
+       with every other rising edge of ``clk``
    * - ``tck``
-     - 50 MHz
+     - 20 ns or more
+     - 50 MHz at most
      - asynchronous to both
 
 The block times every path between ``axi_clk`` and ``clk`` as synchronous, at
@@ -42,7 +50,93 @@ because the register logic reacts to changes and never to which ``clk`` edge
 an ``axi_clk`` edge meets.
 
 The clocks must run while a reset is asserted, because the core and AXI logic
-take their resets synchronously.
+take their resets synchronously. While scan shifts, ``clk`` runs at 10 ns and
+``axi_clk`` is not used (see Production test).
+
+
+Port timing
+===========
+
+Each budget is the delay outside the block, counted from the clock edge as it
+arrives at the block's registers (their mean arrival), not at the clock
+pin. The Liberty views carry the block's insertion delay from ``clk``, so that
+your timing sees it. The inputs were timed with a ``BUFx2_ASAP7_75t_R``
+driving each and the outputs with a load of 5 fF. The figures are those of the
+top's constraints, by mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 14 22
+
+   * - Ports
+     - Clock and edge
+     - Input min / max (ps)
+     - Output min / max (ps)
+     - Modes
+   * - ``in_valid``, ``in_desc[383:0]``, ``out_ready``
+     - ``clk`` rising
+     - 0 / 380
+     -
+     - all
+   * - ``in_ready``, ``out_valid``, ``out_desc[383:0]``, ``out_verdict[7:0]``
+     - ``clk`` rising
+     -
+     - 0 / 420
+     - all
+   * - ``s_axi_*``
+     - ``axi_clk`` rising
+     - 0 / 940
+     - 0 / 940
+     - ``func``, ``mbist``
+   * - ``s_axi_*``
+     - ``clk`` rising
+     - 0 / 940
+     - 0 / 940
+     - ``shift``
+   * - ``s_axi_*``
+     - ``clk`` rising
+     - 0 / 100
+     - 0 / 100
+     - ``capture``
+   * - ``tdi``, ``tms``
+     - ``tck`` rising
+     - 0 / 10,000
+     -
+     - all
+   * - ``tdo``
+     - ``tck`` falling
+     -
+     - 0 / 10,000
+     - all
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk`` rising
+     - 0 / 4,000
+     - 0 / 4,000
+     - ``shift``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk`` rising
+     - 0 / 100
+     - 0 / 100
+     - ``func``, ``capture``, ``mbist``
+   * - ``rst_n``, ``axi_rst_n``, ``trst_n``
+     - none
+     - asserted asynchronously, see Resets
+     -
+     - all
+   * - ``test_mode``, ``scan_en``
+     - none
+     - constant in each mode
+     -
+     - all
+
+An input budget of 380 ps gives your launching register 380 ps from its clock
+edge to the pin, and an output budget of 420 ps gives your capturing register
+420 ps from the pin, its setup time included. Your clock tree must therefore
+reach the neighbouring registers at the same time as the block's registers. In ``capture`` the tester holds the AXI inputs from
+the last shift and strobes the outputs at the shift rate, so their 100 ps is
+nominal. Outside ``shift`` the tester holds ``scan_in`` and ignores
+``scan_out`` for the same reason. ``tdo`` changes on the falling edge of
+``tck``, as 1149.1 requires, so its budget counts from that edge.
 
 
 Resets
@@ -83,178 +177,170 @@ South edge
 ----------
 
 The descriptor and verdict pins stand on the south edge on M5, inputs west of
-the middle and outputs east of it. Each group lies within 150 um of the
-middle, at a pitch of about 0.39 um. The order from west to east is:
+the middle and outputs east of it, with ``clk`` and ``rst_n`` between them.
+Each pin is 0.024 um wide, and the pins of one group stand 0.096 um apart (two
+M5 tracks). The table lists them from west to east, with x measured from the
+die's west edge (the die is 462.888 um wide).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 24 34
 
    * - Position
-     - Pins, west to east
+     - Pin
+     - x of the pin centre (um)
+     - Neighbour's signal
    * - 1 to 384
-     - ``in_desc[0]``, ``in_desc[1]``, ... ``in_desc[383]``
-   * - 385, 386
-     - ``in_valid``, ``in_ready``
-   * - 387, 388 (middle)
-     - ``clk``, ``rst_n``
-   * - 389, 390
-     - ``out_ready``, ``out_valid``
+     - ``in_desc[n]``, n = 0 to 383
+     - 186.444 + 0.096 n
+     - ingress pipeline, descriptor output bit n
+   * - 385
+     - ``in_valid``
+     - 223.308
+     - ingress pipeline, valid output
+   * - 386
+     - ``in_ready``
+     - 223.404
+     - ingress pipeline, ready input
+   * - 387
+     - ``clk``
+     - 231.468
+     - core clock
+   * - 388
+     - ``rst_n``
+     - 233.436
+     - core reset
+   * - 389
+     - ``out_ready``
+     - 239.532
+     - egress pipeline, ready output
+   * - 390
+     - ``out_valid``
+     - 239.628
+     - egress pipeline, valid input
    * - 391 to 398
-     - ``out_verdict[0]`` ... ``out_verdict[7]``
+     - ``out_verdict[v]``, v = 0 to 7
+     - 239.724 + 0.096 v
+     - egress pipeline, verdict input bit v
    * - 399 to 782
-     - ``out_desc[0]`` ... ``out_desc[383]``
+     - ``out_desc[n]``, n = 0 to 383
+     - 240.492 + 0.096 n
+     - egress pipeline, descriptor input bit n
 
-The handshake pins of both links therefore stand next to the middle, and the
-two descriptor buses mirror each other about it. Place the ingress pipeline's
-output bits and the egress pipeline's input bits in the same order along
-their facing edges, so that no wire crosses another.
+Place the ingress pipeline's output bits along its facing edge in the order
+of positions 1 to 386, bit 0 furthest west, and the egress pipeline's input
+bits in the order of positions 389 to 782, so that no wire of either link
+crosses another. The handshake pins of both links stand next to the middle,
+and the two descriptor buses mirror each other about it.
 
 North edge
 ----------
 
 The scan pins of chains 8b to 8b+7 stand above partition b, numbered from the
-west, with ``scan_in[i]`` and ``scan_out[i]`` side by side. The AXI pins
-(``axi_clk``, ``axi_rst_n`` and every ``s_axi_*``), the TAP pins and
-``scan_en`` and ``test_mode`` stand within 12 um above the middle channel. The
-pin placer orders them inside that span, and the block's LEF gives their
-positions.
-
-Supply
-------
-
-The block brings its supply out on M9. Bumps for each rail must stand on a
-50 um pitch over the block. The block's static drop budget, 2.4% at the power
-of a spoofed-source SYN flood, covers the path from the bumps down and leaves
-nothing for the chip's own grid above them.
+west (``u_bank0`` to ``u_bank3``), with ``scan_in[i]`` and ``scan_out[i]``
+side by side. The other 107 north pins (``axi_clk``, ``axi_rst_n``, every
+``s_axi_*``, the five TAP pins, ``scan_en`` and ``test_mode``) stand between
+x = 225.516 and 237.420 um, above the middle channel. The pin placer orders
+them inside that span, so take their positions from the LEF.
 
 
-Test modes
-==========
+Power
+=====
 
-The block has four modes. ``test_mode`` and ``scan_en`` are static in each
-mode, and the table gives every pin that the tester or the chip must hold.
+Bumps
+-----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Pin
-     - ``func``
-     - ``shift``
-     - ``capture``
-     - ``mbist``
-   * - ``test_mode``
-     - 0
-     - 1
-     - 1
-     - 0
-   * - ``scan_en``
-     - 0
-     - 1
-     - 0
-     - 0
-   * - ``clk``
-     - 1.06 GHz
-     - 100 MHz
-     - pulses at 0.943 ns
-     - 1.06 GHz
-   * - ``axi_clk``
-     - 530 MHz
-     - low
-     - low
-     - 530 MHz
-   * - ``tck``
-     - 50 MHz
-     - low
-     - low
-     - 50 MHz
-   * - ``trst_n``
-     - high after power-up
-     - 0
-     - 0
-     - high
-   * - ``rst_n``, ``axi_rst_n``
-     - high
-     - high
-     - as the pattern sets them
-     - high
-   * - ``scan_in``
-     - 0
-     - chain data
-     - held from the last shift
-     - 0
-   * - other inputs
-     - traffic
-     - steady
-     - held from the last shift
-     - ``out_ready`` high, ``in_valid`` low
-
-In ``shift`` and ``capture`` the AXI logic runs on ``clk`` through the test
-clock multiplexer, so ``axi_clk`` is not used; the table holds it low, and
-the top bench's ``registers`` run also accesses the registers in test mode
-with it held high, to show that the multiplexer ignores it. Every clock gate is open, and
-the reset synchronizers are bypassed, so ``rst_n`` and ``axi_rst_n`` reach the
-logic straight from their pins. The tester may change ``scan_in`` up to 4 ns
-after a ``clk`` edge, and ``scan_out`` is valid 4 ns before the next edge.
-
-The 32 chains each run from ``scan_in[i]`` through one segment of a partition
-and one segment of the top to ``scan_out[i]``. The chain order file lists the
-cells of every chain from input to output.
-
-Self-test through the TAP
--------------------------
-
-In ``mbist`` mode you run March C- on all 26 macros as follows:
-
-1. Reset the TAP, by ``trst_n`` with ``tms`` high or by five ``tck`` cycles
-   with ``tms`` high.
-2. Load the instruction 4'b1000 (``MBIST``).
-3. Shift 28 bits into the data register with bit 0 set. Update-DR starts the
-   test.
-4. Keep ``out_ready`` high until the guard has drained.
-5. Capture and shift the register again until bit 0 (done) is 1. Bits [27:2]
-   then hold one fail bit per macro.
-
-The test takes about 2.4 us of core time after the drain, which is under two
-hundred ``tck`` cycles. The tables are empty afterwards. The IDCODE's
-manufacturer field is a parameter of ``syg_tap`` that you set to the chip's
-JEDEC code.
-
-
-Hand-off views
-==============
-
-``make handoff`` builds both levels from a clean checkout and writes their
-views into ``build/handoff/syg_bank/`` and ``build/handoff/syg_top/``. You use
-the top's views for the chip, and the partition's views only for flat timing.
+The block brings its supply out on M9, whose straps run north and south, 1.6
+um wide, with the straps of each rail 12.5 um apart. Each rail has 45 bumps on
+a 50 um pitch, nine columns by five rows. The two rails share rows, with the
+first row over the band of top logic, and their columns alternate. Each 16 um
+pad is centred between the two M9 straps of its rail nearest its grid point.
+Coordinates are measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 12 38 38
 
-   * - View
-     - Files in each folder
-   * - layout
-     - ``LEVEL.gds``
-   * - abstract
-     - ``LEVEL.lef``
-   * - timing
-     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
-   * - netlist
-     - ``LEVEL.v``, scan inserted and final
-   * - parasitics
-     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
-   * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``,
-       ``LEVEL_mbist.sdc``
-   * - scan
-     - ``LEVEL.chains``, the chain order
+   * - Rail
+     - Bumps
+     - Pad centres, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 45
+     - 25.43 + 50k, k = 0 to 8
+     - 25, 75, 125, 175, 225
+   * - VSS
+     - 45
+     - 47.83 + 50k, k = 0 to 8
+     - 25, 75, 125, 175, 225
 
-Each timing view is written in a session with only its own corner loaded. A
-top-level view counts no partition path inside it, so run flat timing from
-the two netlists and their parasitics to see those. At the time of writing
-the flow ends at global placement, and these views are not built yet.
+Put the chip's bumps at these sites, because the top's drop is judged with its feed points
+there.
+
+``flow/bump_sources.py`` makes those feed points. It reads the M9 straps from
+the top's final DEF, puts each rail's bumps on its grid, centres each pad on
+two straps of its rail, and prints a feed point on each of those straps at the
+bump's row and 6 um north and south of it, in the form that the top's sign-off
+configuration takes. Run on the final DEF of c8eb3a5, it gives exactly the
+points in that configuration, 234 on VDD and 252 on VSS. It must be run again
+whenever the M9 straps move.
+
+Static drop
+-----------
+
+The specification's limit is a static drop of at most 3% on each rail at 1.25
+times the power of a spoofed-source SYN flood. The drops of the two levels
+add, because a partition hangs below the top's grid, so the limit is shared
+as 1.25 x (1.9% + 0.5%) = 3%. Sign-off judges each share at its level on
+the power of the flood workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Level
+     - Fed at, in sign-off
+     - Share at flood power
+     - At 1.25 times
+   * - top
+     - the bump feed points above
+     - 1.9%
+     - 2.375%
+   * - partition
+     - the partition's M6 supply pins
+     - 0.5%
+     - 0.625%
+   * - total
+     -
+     - 2.4%
+     - 3.0%
+
+The whole 3% is spent from the bumps down. Your package and bump connections
+must hold each bump at the nominal supply while the block draws its flood
+current, and any drop above the bumps belongs to the chip's budget.
+
+Power at flood
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Power at TT
+     - Run
+   * - ``syg_bank``, each
+     - 33.2 mW
+     - sign-off of c8eb3a5 (``make signoff``), flood workload of the
+       partition bench
+
+In the same run the partition's worst static drop was 0.295% against its
+0.5%. The top's power, with its four partitions and six register files, comes
+from the sign-off run of the release commit, which has not been run yet. It
+is given in the Troon-SYG README, section Targets and results, together with
+the top's drop. The RAMs are counted at 3.0 mW for each ``fakeram_256x128``
+and the register files at 1.5 mW for each ``fakeregfile_128x64``, the
+specification's estimates, so all power and drop figures are estimates.
 
 
 Bringing up the guard
@@ -305,3 +391,387 @@ their own policy to that traffic.
 The guard leaves the opaque metadata unchanged, also in a SYN-ACK. For a
 ``REPLY_SYNACK`` the egress pipeline must therefore swap the link-layer
 addresses and send the frame back out of the port that it came from.
+
+
+Production test
+===============
+
+Test modes
+----------
+
+The block has four modes. ``test_mode`` and ``scan_en`` are static in each
+mode, and the table gives each pin that the tester or the chip must hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - ``mbist``
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     - 0
+   * - ``clk``
+     - 1.06 GHz
+     - 100 MHz
+     - two pulses 0.943 ns apart
+     - 1.06 GHz
+   * - ``axi_clk``
+     - 530 MHz
+     - low
+     - low
+     - 530 MHz
+   * - ``tck``
+     - 50 MHz
+     - low
+     - low
+     - 50 MHz
+   * - ``trst_n``
+     - high after power-up
+     - 0
+     - 0
+     - high
+   * - ``rst_n``, ``axi_rst_n``
+     - high
+     - high
+     - as the pattern sets them
+     - high
+   * - ``scan_in``
+     - 0
+     - chain data
+     - held from the last shift
+     - 0
+   * - other inputs
+     - traffic
+     - steady
+     - held from the last shift
+     - ``out_ready`` high, ``in_valid`` low
+
+``test_mode`` switches three things. The test clock multiplexer
+(``syg_clock_mux``) clocks the AXI logic from ``clk`` instead of ``axi_clk``,
+every clock gate is forced open, and the reset synchronizers are bypassed, so
+``rst_n`` and ``axi_rst_n`` reach the logic straight from their pins as data
+on ``clk``. With ``test_mode`` at 0 the multiplexer selects ``axi_clk`` and
+the gates and synchronizers work normally. The TAP is not scanned, and
+``trst_n`` holds it in reset throughout the scan test so that its flops stay
+still.
+
+Constraints by mode
+-------------------
+
+Each mode has separate constraints at each level, and sign-off times each
+mode at SS, TT and FF. The hand-off gives each as a file that needs nothing else
+(see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Budgets that differ from ``func``
+   * - ``func``
+     - ``core_clk`` 0.943 ns, ``axi_clk`` 1.886 ns, ``tck`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     -
+   * - ``shift``
+     - ``core_clk`` 10 ns, ``tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``trst_n`` 0
+     - scan ports 4 ns, AXI ports 940 ps against ``clk``
+   * - ``capture``
+     - ``core_clk`` 0.943 ns, ``tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0
+     - AXI ports 100 ps against ``clk``
+   * - ``mbist``
+     - as ``func``
+     - as ``func``
+     - none
+
+The partition's constraints have ``core_clk`` alone, with the same periods
+and the same case analysis on ``test_mode`` and ``scan_en``. Its ports are
+timed at 400 ps in and 600 ps out against ``clk``, and its scan ports at 4 ns
+in ``shift`` and 100 ps otherwise. At both levels the ``mbist`` constraints
+equal the ``func`` ones, because nothing in them switches the self-test
+multiplexers in the SRAM wrappers, so the self-test paths are timed in every
+mode.
+
+Scan test
+---------
+
+Run each pattern as follows:
+
+1. Hold ``test_mode`` at 1, ``trst_n`` at 0, and ``tck`` and ``axi_clk`` low
+   for the whole scan test.
+2. Set ``scan_en`` to 1 and shift at 100 MHz on ``clk``. Change ``scan_in``
+   no later than 4 ns after a rising edge of ``clk``, and strobe
+   ``scan_out`` in the last 4 ns before the next one.
+3. After the last shift edge, set ``scan_en`` to 0 and wait at least one shift
+   period. ``scan_en`` is a constant in the timing of each mode, so its
+   change is not timed.
+4. Give two pulses on ``clk`` one core period (0.943 ns) apart. The first
+   launches from the shifted state and the second captures, which is
+   launch-on-capture at speed.
+5. Set ``scan_en`` to 1 and shift the response out while the next pattern
+   shifts in.
+
+Each of the 32 chains runs from ``scan_in[i]`` into partition i / 8, through
+its segment i mod 8, and out of the partition's north edge to a lockup latch
+in the band beside the first flop of top segment i. It then runs through that
+segment to ``scan_out[i]``. Further lockup latches stand wherever a chain
+changes between the core and AXI clock trees and wherever two scan cells lie
+more than 40 um apart. The chains were stitched from the placement of each
+level, and the netlist tests (``make netlist-tests`` on the layout of c8eb3a5)
+found them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Lockup latches per chain
+     - Made of
+   * - ``syg_bank``
+     - 8
+     - 350 or 351
+     - 2 to 4
+     - one segment each
+   * - ``syg_top``
+     - 32
+     - 711 to 713
+     - 3 to 38
+     - a partition segment of 350 or 351 flops and a top segment of 361 or
+       362
+
+The longest chain is 713 flops against a mean of 712.4, so a pattern shifts
+in 713 cycles, 7.13 us at 100 MHz. Every scan flop has only an inverted
+output, so a chain with an odd number of flops delivers its data inverted at
+``scan_out``. Lockup latches add no shift cycle.
+
+The chain order file of each level lists each chain from its scan input to
+its scan output, with each flop and lockup latch in shift order, and at the
+top the partition segment that each chain passes through. ``make views``
+writes it with the other views.
+
+Memory self-test
+----------------
+
+March C- runs at core speed on all 26 macros at once, started and read
+through the TAP. The TAP has three instructions and a 4-bit instruction
+register, which captures 4'b0001. Every data register shifts from ``tdi``
+toward ``tdo`` with bit 0 first. ``tdo`` has no third state and is 0 outside
+Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 4'b0001
+     - ``IDCODE``
+     - 32
+     - the IDCODE, selected after a TAP reset
+   * - 4'b1000
+     - ``MBIST``
+     - 28
+     - self-test start and status
+   * - 4'b1111 and every other code
+     - ``BYPASS``
+     - 1
+     - captures 0
+
+The IDCODE reads 32'h1535_9001:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 20 35
+
+   * - Bits
+     - Field
+     - Value
+     - Note
+   * - 31:28
+     - version
+     - 4'h1
+     -
+   * - 27:12
+     - part number
+     - 16'h5359
+     -
+   * - 11:1
+     - manufacturer
+     - 11'h000
+     - parameter ``MANUFACTURER`` of ``syg_tap``
+   * - 0
+     - fixed
+     - 1
+     -
+
+The manufacturer code is fixed in the delivered netlist. Another code needs
+the top rebuilt from its RTL with the parameter set.
+
+The ``MBIST`` register holds these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bits
+     - Captured in Capture-DR
+     - Used at Update-DR
+   * - 0
+     - done
+     - 1 starts a test
+   * - 1
+     - busy
+     - ignored
+   * - 27:2
+     - one fail bit per macro, valid while done is 1 and 0 otherwise
+     - ignored
+
+Each fail bit belongs to one macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register bit
+     - Macro
+     - Instance
+   * - 2 + k, k = 0 to 5
+     - descriptor buffer word k, ``fakeregfile_128x64``
+     - ``u_buffer.g_word[k].u_ram.u_ram``
+   * - 8 + 5b + m, m = 0 to 3
+     - partition b, tag macro m, ``fakeram_256x128``
+     - ``u_bank<b>/g_tag_ram[m].u_ram.u_ram``
+   * - 12 + 5b
+     - partition b, age macro, ``fakeram_256x128``
+     - ``u_bank<b>/u_age_ram.u_ram``
+
+Partition b is ``u_bank0`` to ``u_bank3`` from the west. A macro passes when
+done is 1 and its fail bit is 0, and the block passes when done is 1, busy is
+0 and bits 27:2 are all 0. To run the test:
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, with all three clocks running and
+   ``rst_n`` and ``axi_rst_n`` high.
+2. Reset the TAP, by ``trst_n`` with ``tms`` high or by five ``tck`` cycles
+   with ``tms`` high. You may read the IDCODE now.
+3. Load the instruction 4'b1000 (``MBIST``).
+4. Shift the 28 bits of the data register with bit 0 set. Update-DR starts
+   the test.
+5. Keep ``out_ready`` high, so that the guard can drain the descriptors that
+   it holds.
+6. Capture and shift the register with bit 0 clear until done is 1, then
+   read busy and the fail bits. A shift with bit 0 set would start a new test
+   once this one is done.
+
+The guard first stops taking descriptors and drains, and then each engine
+walks its macro. Each March C- element makes one access per word, two for the
+four read-then-write elements, so a pass makes 10 accesses per word. Both
+engines issue one access per cycle with no gap between elements. The RAM's
+engine sets its done one cycle after its last access, and the register file's
+three cycles after, for its registered read and two compare stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 12 22 24
+
+   * - Macro
+     - Count
+     - Words
+     - Accesses (10 per word)
+     - Core cycles, engine start to done
+   * - ``fakeram_256x128``
+     - 20, in the partitions
+     - 256
+     - 2,560
+     - 2,561
+   * - ``fakeregfile_128x64``
+     - 6, at the top
+     - 128
+     - 1,280
+     - 1,283
+
+The engines start together, so the partitions' RAMs set the length of the
+test. With no traffic in the guard, done rises 2,578 core cycles (2.43 us)
+after the core takes the start. Of these, 9 cycles are the shortest drain, 3
+carry the start to the RAM engines, 2,561 are their run and 5 carry done
+back. The start reaches the core two or three ``clk`` cycles after it leaves
+the TAP, and done reaches the TAP two ``tck`` cycles after it rises, which
+makes about 125 ``tck`` cycles at 50 MHz in all. These counts are derived
+from the RTL. The memory test of ``make netlist-tests`` (``mbist-tap-top`` on
+the netlist of c8eb3a5) polls at intervals of 1.46 us and read done 0 at its
+second poll and 1 at its third, about 2.3 us and 3.8 us after the start,
+which agrees with them but does not measure them. After done rises the
+partitions empty their tables, in about 260 cycles, and traffic resumes
+if the guard is enabled. All sources must then authenticate again.
+
+
+Hand-off views
+==============
+
+``make views`` builds both levels' views from a clean checkout and writes
+them into ``build/handoff/syg_bank/`` and ``build/handoff/syg_top/``.
+``make signoff`` runs it as well. You use the top's views for the chip, and
+the partition's views for flat timing into the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Contents, for each level
+     - Rests on typical-only macro views
+   * - layout
+     - GDS of the routed level, the top's with the partitions' merged in
+     - no
+   * - abstract
+     - LEF of the level
+     - no
+   * - timing
+     - Liberty at SS, TT and FF
+     - yes, an estimate
+   * - netlist
+     - final netlist with the scan chains and lockup latches
+     - no
+   * - parasitics
+     - SPEF of the SS, TT and FF extraction corners
+     - no
+   * - constraints
+     - SDC for ``func``, ``shift``, ``capture`` and ``mbist``
+     - no
+   * - scan
+     - chain order file
+     - no
+
+Each Liberty view is written in a session with only its corner loaded,
+because a session with several corners loaded can give the fast view the slow
+corner's clock-to-output, which would hide hold misses at the top. The views are written from constraints without a driving
+cell, since a driver in the SDC would be counted into every arc of the view.
+The partition's Liberty views are the ones that the top's sign-off timed the
+partitions with, handed over unchanged. Each SDC is written out resolved, so
+that it reads alone.
+
+The RAMs and register files have Liberty views at the typical corner only,
+which timing derates by 10%. Both levels' Liberty views, and any timing or
+power figure that passes through a macro, are therefore estimates. Those
+macros have no layout in the kit, so the GDS holds ``fakeram_256x128`` and
+``fakeregfile_128x64`` as empty cells, and your chip must bring their
+layouts.
+
+No hand-off view has been built from the release commit yet.

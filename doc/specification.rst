@@ -839,38 +839,57 @@ Power and IR drop
 
 The requirement is a static drop of at most 3% on each rail at 1.25 times the
 power of the spoofed-source flood, with every lookup missing and the sweep
-running. Static drop is proportional to current, so this is 3% / 1.25 = 2.4%
-at the flood's own power, which is what sign-off measures from the workload
-run. The drops of the two levels add, because a partition's cells hang below
-the top's grid, so the 2.4% is shared as follows.
+running. The drops of the two levels add, because a partition's cells hang
+below the top's grid. Static drop is proportional to current, so the limit is
+shared at the flood's own power, which is what sign-off measures from the
+workload run, as 1.25 x (1.9% + 0.5%) = 3%.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 15 15
 
    * - Level
+     - Feed points in sign-off
      - Share at flood power
+     - At 1.25 times
    * - top, bumps to the partitions' M6 pins and the band's cells
+     - the bump sites on M9
      - 1.9%
+     - 2.375%
    * - partition, M6 pins to its cells
+     - the partition's M6 supply pins
      - 0.5%
+     - 0.625%
    * - total
+     -
      - 2.4%
+     - 3%
+
+Sign-off judges each share at its own level, the top with the four
+partitions as hardened blocks and the partition alone. The drop inside a
+partition is therefore not part of the top's figure, and the sum of the two
+figures, scaled by 1.25, is what the 3% limits.
 
 The macros are counted at 3.0 mW for each ``fakeram_256x128`` and 1.5 mW for
-each ``fakeregfile_128x64``, 69 mW for the 26 (estimate). The logic's power
-comes from the workload runs of the two benches.
+each ``fakeregfile_128x64``, 69 mW for the 26 (estimate). At the top, sign-off
+takes each partition's power, its RAMs included, from the partition's own
+run. The logic's power comes from the workload runs of the two benches.
 
-Bumps for each rail stand on a 50 um pitch, which gives 9 to 10 columns and 4
-to 5 rows of them over the die. The two rails share rows, with the first row
-over the band, and their columns alternate half a pitch apart. Each 16 um pad
-is centred on two M9 straps of its own rail. With the ground bumps half a
-pitch off in both directions, as first planned, no ground bump stood over the
-band and each covered one strap, and the top's own drop on VSS was 2.91%. M8 and M9 carry the top's mesh. A partition's
-grid has M1 and M2 rails and M5 and M6 straps, which cross its macros and join
-their M4 supply pins, and its supply pins are on M6. The band has the same
-grid. The top's M7 straps run north and south, so they cross every
-partition's M6 supply pins and join them through M6 to M7 vias, and they join
-the M8 and M9 mesh above.
+Bumps for each rail stand on a 50 um pitch, which gives nine columns and five
+rows of them over the die. The two rails share rows, with the first row over
+the band, and their columns alternate. Each 16 um pad is centred on the two
+M9 straps of its own rail nearest its grid point, so each VSS column stands
+22.4 um east of its VDD column instead of half a pitch. With the ground bumps
+half a pitch off in both directions, as first planned, no ground bump stood
+over the band and each covered one strap. A drop analysis of the layout of 346749f then gave
+2.91% on VSS at flood power against the top's 1.9%, and the bumps were moved
+(9bfdf82).
+
+M8 and M9 carry the top's mesh. A partition's grid has M1 and M2 rails and M5
+and M6 straps, which cross its macros and join their M4 supply pins, and its
+supply pins are on M6. The band has the same grid. The top's M7 straps run
+north and south, so they cross every partition's M6 supply pins and join them
+through M6 to M7 vias, and they join the M8 and M9 mesh above.
 
 
 Budgets
