@@ -13,18 +13,17 @@ BLOCK_LEFS_syg_bank = $(ASAP7)/lef/fakeram_256x128.lef
 BLOCK_LEFS_syg_top = $(ASAP7)/lef/fakeram_256x128.lef $(BUILD)/views/fakeregfile_128x64.lef $(BUILD)/syg_bank/abstract/syg_bank.lef
 BLOCK_GDS_syg_bank =
 BLOCK_GDS_syg_top = $(BUILD)/syg_bank/final.gds
-# The tool settings may give the tree and the ECO repair options of the router's own, and a file of its
-# own settings that each repairing stage sources.
+# The tool settings may give the tree options of the router's own, and a file of its own settings that
+# each repairing stage sources.
 TREE_OPTIONS ?=
-ECO_OPTIONS ?=
 PNR_SETTINGS ?=
 # ROUTE_KEEP_GOING = 1 runs on through an unclosed detailed route, for a pass that only measures.
 ROUTE_KEEP_GOING ?= 0
 BACKEND_ENV = FLOW_BUILD=$(BUILD)/$(1) FLOW_LEVEL=$(1) FLOW_PARTITION=$(BUILD)/syg_bank/abstract FLOW_THREADS=$(THREADS) \
-  FLOW_ROUTE_THREADS=$(ROUTE_THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)" FLOW_ECO_OPTIONS="$(ECO_OPTIONS)" \
+  FLOW_ROUTE_THREADS=$(ROUTE_THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)" \
   FLOW_ROUTE_KEEP_GOING=$(ROUTE_KEEP_GOING) FLOW_PNR_SETTINGS="$(PNR_SETTINGS)"
 
-.PHONY: backend-bank backend-top views-bank eco-bank eco-top signoff-bank signoff-top slack-bank slack-top
+.PHONY: backend-bank backend-top views-bank signoff-bank signoff-top slack-bank slack-top
 
 # GDS merge of a level's DEF: $(1) level, $(2) name of the DEF and the GDS
 # The RAM and register file models have no layout, so they stay black boxes.
@@ -38,7 +37,7 @@ merge_gds = @echo "layout: $(1) GDS merge of $(2).def"; \
 # $(1) level, $(2) script, $(3) database written, $(4) stamp of the stage before, $(5) database read
 define backend_stage
 $(BUILD)/$(1)/$(3).stamp: $(BUILD)/$(1)/$(5).odb FORCE
-	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_func.sdc $(EXTRA_$(1)) $(PNR_SETTINGS) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
+	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc $(wildcard constraints/$(1)_*.sdc) $(EXTRA_$(1)) $(PNR_SETTINGS) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	@echo "layout: $(1) $(2)"
@@ -49,20 +48,12 @@ endef
 define backend_level
 $(call backend_stage,$(1),cts,9_cts,$(BUILD)/$(1)/8_stitch.stamp,8_stitch)
 $(call backend_stage,$(1),route,11_route,$(BUILD)/$(1)/9_cts.stamp,9_cts)
-$(call backend_stage,$(1),finish,12_final,$(BUILD)/$(1)/11_route.stamp,11_route)
+$(call backend_stage,$(1),eco,11_eco,$(BUILD)/$(1)/11_route.stamp,11_route)
+$(call backend_stage,$(1),finish,12_final,$(BUILD)/$(1)/11_eco.stamp,11_eco)
 
 # Merge the kit's cells and the blocks into the final GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb flow/merge_gds.py $(BLOCK_GDS_$(1))
 	$(call merge_gds,$(1),final)
-
-# Repair the last violations of the level's sign-off run on the routed layout
-$(BUILD)/$(1)/13_eco.odb: $(BUILD)/$(1)/12_final.odb flow/eco.tcl
-	@echo "layout: $(1) eco"
-	$(call BACKEND_ENV,$(1)) FLOW_SIGNOFF_RUN=$(SIGNOFF_RUNS)/$(1) $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/13_eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/13_eco.log; false)
-	@grep "^[a-z_]*: stage" $(BUILD)/$(1)/13_eco.log || true
-
-$(BUILD)/$(1)/eco.gds: $(BUILD)/$(1)/13_eco.odb flow/merge_gds.py $(BLOCK_GDS_$(1))
-	$(call merge_gds,$(1),eco)
 
 # Draw the layout
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/12_final.odb flow/picture.tcl
@@ -84,8 +75,6 @@ $(BUILD)/syg_bank/abstract/syg_bank_ff.lib: $(BUILD)/syg_bank/views_final.stamp 
 views-bank: $(BUILD)/syg_bank/abstract/syg_bank_ff.lib
 backend-bank: $(BUILD)/syg_bank/final.gds $(BUILD)/syg_bank/syg_bank.png views-bank
 backend-top: $(BUILD)/syg_top/final.gds $(BUILD)/syg_top/syg_top.png
-eco-bank: $(BUILD)/syg_bank/eco.gds
-eco-top: $(BUILD)/syg_top/eco.gds
 
 # Sign-off of each level, whole or only its slack and electrical checks
 # Each run empties its own folder, so every kind of run gets one of its own. The configurations name

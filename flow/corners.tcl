@@ -23,17 +23,21 @@ set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {ss 
 define_corners {*}$corners
 foreach corner $corners {
     set kit_corner [string toupper $corner]
+    set corner_libs($corner) {}
     foreach vt {RVT LVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+        lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+        lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+        lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+        lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+        lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    lappend corner_libs($corner) $platform/lib/NLDM/fakeram_256x128.lib
     if {$level eq "syg_top"} {
-        read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
-        read_liberty -corner $corner $::env(FLOW_PARTITION)/syg_bank_$corner.lib
+        lappend corner_libs($corner) $platform/lib/NLDM/fakeregfile_128x64.lib
+        lappend corner_libs($corner) $::env(FLOW_PARTITION)/syg_bank_$corner.lib
+    }
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
     }
 }
 
@@ -54,21 +58,53 @@ proc repair_design_all_nets {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Read the constraints of the flow
-# Hold repair must also see the shift paths into the scan inputs, so scan_en is freed from its case analysis.
-# The clock gates stay under test_mode 0, since a gate held on passes no edge in the timer.
-proc read_flow_constraints {} {
-    read_sdc constraints/${::level}_func.sdc
-    unset_case_analysis [get_ports scan_en]
+# Modes of the flow
+# Every mode is timed by its own constraints, as sign-off times it, with setup at SS and hold at FF. Hold
+# repair then sees the shift paths and, in the test modes, the AXI registers on clk through the test clock
+# multiplexer. The mission mode takes the corners' own scenes, ss and ff, and each test mode gets two more.
+set flow_modes {func shift capture mbist}
 
-    # Time the scan inputs for hold alone
-    # Shift runs at 100 MHz, so their setup needs no repair, while a chain that changes between unrelated
-    # clocks would otherwise be timed here as a functional path between them. Sign-off times shift as it is.
-    set_false_path -setup -to [get_pins -hierarchical */SI]
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
+proc corner_scenes {corner} {
+    set scenes [list $corner]
+    foreach mode [lrange $::flow_modes 1 end] {
+        lappend scenes ${mode}_$corner
     }
+    return $scenes
+}
+
+# Read the constraints of every mode
+proc read_flow_constraints {} {
+    set_mode func
+    read_sdc constraints/${::level}_func.sdc
+    foreach mode [lrange $::flow_modes 1 end] {
+        read_sdc -mode $mode constraints/${::level}_$mode.sdc
+        if {![info exists ::flow_scenes_defined]} {
+            foreach corner $::corners {
+                define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+            }
+        }
+    }
+    set ::flow_scenes_defined 1
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach mode $::flow_modes {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
     read_tool_settings
+}
+
+# Worst slack of one scene, setup (max) or hold (min), in ps
+proc scene_slack {scene kind} {
+    with_output_to_variable report {report_checks -path_delay $kind -scenes $scene -format end -group_path_count 1}
+    set worst ""
+    foreach {match slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $report] {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : $worst}]
 }
 
 # Report each clock's mean insertion at its registers, and the partitions' clock pins
@@ -103,6 +139,10 @@ proc write_summary {stage} {
     puts $summary "worst_setup_ps [format %.1f $setup]"
     puts $summary "tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
     puts $summary "hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+    foreach mode $::flow_modes {
+        set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
+        puts $summary "${mode}_setup_ss_ps [scene_slack ${prefix}ss max] ${mode}_hold_ss_ps [scene_slack ${prefix}ss min] ${mode}_hold_ff_ps [scene_slack ${prefix}ff min]"
+    }
     puts $summary "cell_area_um2 [format %.1f [expr {1e12 * [rsz::design_area]}]]"
     puts $summary "utilization_pct [format %.1f [expr {100 * [rsz::utilization]}]]"
 

@@ -67,8 +67,8 @@ check_placement
 
 # Report the repaired tree and timing
 estimate_parasitics -placement
-report_checks -path_delay max -corner ss -group_path_count 20 > $build/reports/cts_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 20 > $build/reports/cts_hold.txt
+report_checks -path_delay max -scenes [corner_scenes ss] -group_path_count 20 > $build/reports/cts_setup.txt
+report_checks -path_delay min -scenes [corner_scenes ff] -group_path_count 20 > $build/reports/cts_hold.txt
 report_clock_skew >> $build/reports/cts_skew.txt
 report_clock_means cts
 write_summary cts

@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/corners.tcl
-read_db $build/11_route.odb
+read_db $build/11_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -27,8 +27,8 @@ check_antennas -report_file $build/reports/antenna_final.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
-report_checks -path_delay max -corner ss -group_path_count 20 > $build/reports/final_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 20 > $build/reports/final_hold.txt
+report_checks -path_delay max -scenes [corner_scenes ss] -group_path_count 20 > $build/reports/final_setup.txt
+report_checks -path_delay min -scenes [corner_scenes ff] -group_path_count 20 > $build/reports/final_hold.txt
 report_clock_skew > $build/reports/final_skew.txt
 report_clock_latency > $build/reports/final_latency.txt
 unset_case_analysis [get_ports test_mode]

@@ -75,6 +75,10 @@ if {$level eq "syg_bank"} {
     # Whatever W leaves beside the row is shared out to the west and east ends
     set core_width [snap $core_width [expr {2 * $site_width}]]
     set core_height [snap [expr {($core_width + 2 * $core_margin) / $aspect - 2 * $core_margin}] $row_height]
+
+    # Widen the core to the snapped rows, so that the die is exactly 2:1
+    # Two rows and twice the margin are whole numbers of sites, so the width stays on the site grid.
+    set core_width [snap [expr {$aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin}] $site_width]
     set band [expr {$core_height - $partition_height - $north_strip}]
     puts [format "floorplan: core %.3f x %.3f um, band %.2f um high at %.0f%% utilization, %.2f um beside each end of the row" \
         $core_width $core_height $band [expr {100 * $band_cells / ($band * $core_width)}] [expr {($core_width - $row_width) / 2}]]

@@ -29,8 +29,8 @@ global_route -end_incremental
 # Judge the global route before detailed routing
 # The run stops on a setup miss of more than 5% of the period, which detailed routing will not mend.
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner ss -group_path_count 20 > $build/reports/grt_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 20 > $build/reports/grt_hold.txt
+report_checks -path_delay max -scenes [corner_scenes ss] -group_path_count 20 > $build/reports/grt_setup.txt
+report_checks -path_delay min -scenes [corner_scenes ff] -group_path_count 20 > $build/reports/grt_hold.txt
 write_summary grt
 write_db $build/10_grt.odb
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]

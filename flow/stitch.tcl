@@ -35,7 +35,11 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         lassign [center $inst] x y
-        lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
+        set clocks {}
+        foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+            lappend clocks [get_name $clock]
+        }
+        lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName] $clocks]
     }
 }
 puts "stitch: [llength $flops] scan flops"
@@ -61,13 +65,24 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     set north [lsort -real -increasing -index 2 [lrange $column $half end]]
     set path [concat $south $north]
 
-    # Keep each clock tree together, in the order the path first meets it
+    # Keep each clock tree together, in the order the path first meets it, with the core clock's trees first
+    # The latch at the start of a top segment takes the first flop's clock. On an axi_clk tree it would open
+    # on the falling edge of the half-rate clock, together with the core edge that launches the partition's
+    # last flop, and borrow the whole partition exit.
     set trees {}
+    set late_trees {}
     foreach flop $path {
-        if {[lindex $flop 3] ni $trees} {
-            lappend trees [lindex $flop 3]
+        set tree [lindex $flop 3]
+        if {$tree in $trees || $tree in $late_trees} {
+            continue
+        }
+        if {[lindex $flop 4] eq "core_clk"} {
+            lappend trees $tree
+        } else {
+            lappend late_trees $tree
         }
     }
+    set trees [concat $trees $late_trees]
     set grouped {}
     foreach tree $trees {
         foreach flop $path {
