@@ -21,11 +21,9 @@ EQUIV_RUN = tools/equiv.sh
 # Simulation of a netlist test: FILE_LIST TOP LOG, then parameters and plusargs
 NETSIM_RUN = tools/netsim.sh
 
-# Clock tree and ECO options of the place-and-route tool, read by flow/backend.mk
-# The skew bound keeps the tree builder from spending skew on timing; the ECO repair touches only
-# the cells of failing paths.
+# Clock tree options of the place-and-route tool, read by flow/backend.mk
+# The skew bound keeps the tree builder from spending skew on timing.
 TREE_OPTIONS = -max_skew 30
-ECO_OPTIONS = -few_cells
 
 # Settings of the place-and-route tool's own, sourced by each layout stage that repairs
 PNR_SETTINGS = tools/pnr_settings.tcl
