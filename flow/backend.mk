@@ -54,10 +54,6 @@ $(call backend_stage,$(1),finish,12_final,$(BUILD)/$(1)/11_eco.stamp,11_eco)
 # Merge the kit's cells and the blocks into the final GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb flow/merge_gds.py $(BLOCK_GDS_$(1))
 	$(call merge_gds,$(1),final)
-
-# Draw the layout
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/12_final.odb flow/picture.tcl
-	$(call BACKEND_ENV,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; false)
 endef
 $(foreach level,syg_bank syg_top,$(eval $(call backend_level,$(level))))
 
@@ -73,8 +69,8 @@ $(BUILD)/syg_bank/abstract/syg_bank_ff.lib: $(BUILD)/syg_bank/views_final.stamp 
 	done
 
 views-bank: $(BUILD)/syg_bank/abstract/syg_bank_ff.lib
-backend-bank: $(BUILD)/syg_bank/final.gds $(BUILD)/syg_bank/syg_bank.png views-bank
-backend-top: $(BUILD)/syg_top/final.gds $(BUILD)/syg_top/syg_top.png
+backend-bank: $(BUILD)/syg_bank/final.gds $(BUILD)/syg_bank/syg_bank_layout.png views-bank
+backend-top: $(BUILD)/syg_top/final.gds $(BUILD)/syg_top/syg_top_layout.png $(BUILD)/syg_top/syg_top_density.png
 
 # Sign-off of each level, whole or only its slack and electrical checks
 # Each run empties its own folder, so every kind of run gets one of its own. The configurations name
