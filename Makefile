@@ -13,6 +13,7 @@ help:
 	@echo "make place      floorplan and place both levels"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild every level to GDS and run the sign-off"
+	@echo "make views      build the hand-off views of both levels from the final layouts"
 
 # Tool commands
 include tools/tools.mk
@@ -61,7 +62,7 @@ early-top: synth-top views-bank $(BUILD)/views/fakeregfile_128x64.lef
 
 # Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests and flat timing
 .PHONY: signoff
-signoff: signoff-bank signoff-top netlist-tests flat-timing
+signoff: signoff-bank signoff-top netlist-tests flat-timing views
 
 # What CI runs, one step after another, with a count at the end
 CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \

@@ -37,7 +37,7 @@ merge_gds = @echo "layout: $(1) GDS merge of $(2).def"; \
 # $(1) level, $(2) script, $(3) database written, $(4) stamp of the stage before, $(5) database read
 define backend_stage
 $(BUILD)/$(1)/$(3).stamp: $(BUILD)/$(1)/$(5).odb FORCE
-	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc $(wildcard constraints/$(1)_*.sdc) $(EXTRA_$(1)) $(PNR_SETTINGS) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
+	@$(STAMP) $$@ $(4) flow/$(2).tcl flow/corners.tcl flow/settings_$(1).tcl constraints/$(1).sdc $(filter-out %_views.sdc,$(wildcard constraints/$(1)_*.sdc)) $(EXTRA_$(1)) $(PNR_SETTINGS) "$(TREE_OPTIONS)" "keep_going=$(ROUTE_KEEP_GOING)"
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	@echo "layout: $(1) $(2)"
