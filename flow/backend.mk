@@ -51,6 +51,10 @@ $(call backend_stage,$(1),route,11_route,$(BUILD)/$(1)/9_cts.stamp,9_cts)
 $(call backend_stage,$(1),eco,11_eco,$(BUILD)/$(1)/11_route.stamp,11_route)
 $(call backend_stage,$(1),finish,12_final,$(BUILD)/$(1)/11_eco.stamp,11_eco)
 
+# The final stage writes the DEF, netlist and parasitics beside its database
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/12_final.odb
+	@test -s $$@ || { echo "layout: $$@ was not written"; false; }
+
 # Merge the kit's cells and the blocks into the final GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb flow/merge_gds.py $(BLOCK_GDS_$(1))
 	$(call merge_gds,$(1),final)
