@@ -1,12 +1,11 @@
 # Troon-SYG top: faults planted in the own checks
 
 # Floorplan and scan check
-# The scan inputs of chains 1 and 9 change places, so each stands over the other's partition. The outline
-# item fails on the layout of c8eb3a5 (die 1.998:1), so the command passes when that is the only failure.
+# The scan inputs of chains 1 and 9 change places, so each stands over the other's partition.
 [[fault]]
 name = "swapped_scan_pins"
 build = "make -f tests/faults/plant.mk swap-scan-pins-top"
-command = "make -o build/syg_top/8_stitch.odb check-floorplan-top | tee build/check_floorplan_top.log || grep -qx 'check: FAILED 1: outline' build/check_floorplan_top.log"
+command = "make -o build/syg_top/8_stitch.odb check-floorplan-top"
 says = "check: FAIL pin_sides"
 release = true
 needs = ["build/syg_top/8_stitch.odb"]
