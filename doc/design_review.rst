@@ -269,8 +269,12 @@ Review of the changed plan
      - The core's internal reset is sampled into one ``axi_clk`` flop, which
        gates the ready outputs. An access taken at the edge at which ready
        falls waits until the core is out of reset and is then served.
-     - sign-off slack on the ``s_axi`` ready outputs (planned), top
-       ``resets`` (access at that edge, planned)
+     - top ``resets`` at seeds 1 to 3, passed: a read and a write taken at
+       the edge at which ready falls (edge 3 or 4 after ``rst_n`` fell) are
+       answered 15 or 16 edges after it rose, a read with the value after the
+       reset. Sign-off slack on the ``s_axi`` ready outputs (see runs/signoff
+       record) comes from the sign-off run of the release commit, which has
+       not been run yet.
    * - 3.5
      - With the AXI-to-core request passed as a flag that changes once per
        access, ``axi_rst_n`` alone set the slave's flag to 0 while the core's
@@ -279,7 +283,10 @@ Review of the changed plan
      - serious
      - While the AXI internal reset is high the core acts on no request and
        aligns its copy and its acknowledge to the slave's reset level.
-     - top ``resets`` (``axi_rst_n`` alone after a write, planned)
+     - top ``resets`` at seeds 1 to 3, passed: ``axi_rst_n`` alone at each
+       of the 8 ``axi_clk`` edges from the handshake of an ``EPOCH`` write
+       gives at most one response, none after the release, and leaves the
+       key slot loaded
    * - 3.6
      - At a ``SWEEP_PERIOD`` of 1 to 4 a second visit could reach p5 while the
        first visit's write was still held, and it had nowhere to wait.

@@ -170,9 +170,31 @@ from random sources and under a flood from one source. The latency from the
 edge that takes a descriptor to the edge that delivers its verdict is at most
 28 cycles while ``out_ready`` is high and no other descriptor holds it up.
 
-The guard holds 128 descriptors in its buffer and a few more in its output
-pipeline. While ``out_ready`` is low it takes descriptors until these are full,
-and then ``in_ready`` falls. No descriptor is lost.
+The guard holds 128 descriptors in its buffer and 13 in its output stages (11
+pipeline stages, the output register and its skid entry). While ``out_ready`` is
+low and ``in_valid`` stays high, it takes descriptors until one of two limits is
+reached, whichever comes first, and then ``in_ready`` stays low. No descriptor
+is lost.
+
+* The buffer is full. The guard then holds 141 descriptors.
+* One bank has 21 SYNs waiting in the buffer, because a SYN leaves the buffer
+  only after its bank has answered its lookup. A bank takes 16 lookups ahead
+  of the retire and queues 5 more. The guard then takes exactly 3 more
+  descriptors, which were already passing the ingress registers. If that
+  bank's 21st waiting SYN is the Nth descriptor held, counted from the oldest
+  in the output stages, the guard holds N + 3.
+
+The output stages stop together once the skid entry is full. A stage that the
+retire left empty, because the SYN due next still waited for its answer, stays
+empty, and the guard then holds one descriptor less for each such stage. From
+an empty guard, or after a drain, with 13 descriptors that need no lookup ahead
+of the rest, the output stages fill without a gap. A stream without SYNs is
+then held at 141 and a stream of SYNs of one bank at 37 (13 + 21 + 3). In mixed
+traffic the count depends on which bank first has 21 SYNs waiting and where its
+21st SYN falls, which differs from one stream of sources to another. When
+``out_ready`` falls in traffic, some of the 3 descriptors may already have been
+taken while older SYNs of that bank still left the buffer, so the guard holds
+from N to N + 3, and at most 141.
 
 
 Descriptor fields
@@ -750,8 +772,9 @@ the value after the reset and a write takes effect after it.
        out of reset, and then serves waiting accesses. The TAP is left alone.
    * - ``axi_rst_n``
      - The AXI protocol logic is reset. An access in progress is abandoned
-       without a response, and ``bvalid`` and ``rvalid`` fall. The reset
-       alone never starts a register access in the core and never gives a
+       without a response, and ``bvalid`` and ``rvalid`` fall. A write that
+       was taken before the reset takes effect at most once. The reset alone
+       never starts a register access in the core and never gives a
        response.
      - Keys, epoch, lifetime, periods, ``ENABLE``, counters and traffic are
        left alone.
