@@ -49,6 +49,7 @@ Run                 Commit         Level     Stage                WNS (ps)      
 `signoff_c8eb3a5`_  c8eb3a5 [14]_  syg_top   sign-off             0 [15]_       0             +6.2          not recorded  0                  0             47,781        80,047
 `outline_trial`_    0e887f8        syg_top   sign-off [16]_       not recorded  not recorded  -1.85         not recorded  not recorded       0             47,441        not recorded
 `outline_trial`_    trial [17]_    syg_top   global route         -208.6        not recorded  not recorded  not recorded  not recorded       n/a           not recorded  not recorded
+`top_bench`_        e8d302b        syg_top   RTL bench            n/a           n/a           n/a           n/a           n/a                n/a           n/a           n/a
 ==================  =============  ========  ===================  ============  ============  ============  ============  =================  ============  ============  ============
 
 The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in
@@ -103,3 +104,4 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. _top_signoff: top_signoff.rst
 .. _signoff_c8eb3a5: signoff_c8eb3a5.rst
 .. _outline_trial: outline_trial.rst
+.. _top_bench: bench_backpressure_resets.rst
