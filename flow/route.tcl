@@ -51,6 +51,60 @@ set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route -output_drc $build/reports/drt_violations.rpt \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 set_thread_count $::env(FLOW_THREADS)
+
+# Route again around the violations that detailed routing left
+# Min-area knots at the register files' read pins stay where cells crowd the pins. The wires of the nets
+# in each knot and of every cell within 3 um of it are taken off, so that the router lays them out afresh.
+set knot_reach 3.0
+for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $build/reports/drt_violations.rpt]
+    set text [read $report]
+    close $report
+    set rip {}
+    foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+            dict set rip $name 1
+        }
+    }
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\)} $text] {
+        set xlo [expr {round(($x1 - $knot_reach) * $dbu)}]
+        set ylo [expr {round(($y1 - $knot_reach) * $dbu)}]
+        set xhi [expr {round(($x2 + $knot_reach) * $dbu)}]
+        set yhi [expr {round(($y2 + $knot_reach) * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMax] < $xlo || [$box xMin] > $xhi || [$box yMax] < $ylo || [$box yMin] > $yhi} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set rip [$net getName] 1
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    set ripped 0
+    foreach name [dict keys $rip] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    global_route -end_incremental
+    puts "route: round $round lays $ripped nets again around [detailed_route_num_drvs] violations"
+    set_thread_count $::env(FLOW_ROUTE_THREADS)
+    detailed_route -output_drc $build/reports/drt_violations.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    set_thread_count $::env(FLOW_THREADS)
+}
 check_antennas -report_file $build/reports/antenna_drt.rpt
 
 # Stop on a route that does not close
