@@ -8,10 +8,11 @@ one beside each 400GbE port, between that port's ingress and egress
 pipelines. The ports and registers are defined in the Troon-SYG interface, and
 the design, floorplan and budgets in the Troon-SYG specification.
 
-Positions and layout figures in these notes come from the layout of commit
-c8eb3a5, built from a clean checkout with ``make signoff``. The LEF and
-Liberty views that you receive are built from the release commit, and they are
-the reference for positions and delays.
+Positions, scan chains and other layout figures in these notes come from the
+layout of commit c8efb64 (flow build), whose die is exactly 2:1. Power figures
+and test results name the run that gave them. The LEF and Liberty views that
+you receive are built from the release commit, and they are the reference for
+positions and delays.
 
 
 Clocks
@@ -180,7 +181,7 @@ The descriptor and verdict pins stand on the south edge on M5, inputs west of
 the middle and outputs east of it, with ``clk`` and ``rst_n`` between them.
 Each pin is 0.024 um wide, and the pins of one group stand 0.096 um apart (two
 M5 tracks). The table lists them from west to east, with x measured from the
-die's west edge (the die is 462.888 um wide).
+die's west edge (the die is 463.320 um wide).
 
 .. list-table::
    :header-rows: 1
@@ -192,39 +193,39 @@ die's west edge (the die is 462.888 um wide).
      - Neighbour's signal
    * - 1 to 384
      - ``in_desc[n]``, n = 0 to 383
-     - 186.444 + 0.096 n
+     - 186.636 + 0.096 n
      - ingress pipeline, descriptor output bit n
    * - 385
      - ``in_valid``
-     - 223.308
+     - 223.500
      - ingress pipeline, valid output
    * - 386
      - ``in_ready``
-     - 223.404
+     - 223.596
      - ingress pipeline, ready input
    * - 387
      - ``clk``
-     - 231.468
+     - 231.660
      - core clock
    * - 388
      - ``rst_n``
-     - 233.436
+     - 233.676
      - core reset
    * - 389
      - ``out_ready``
-     - 239.532
+     - 239.724
      - egress pipeline, ready output
    * - 390
      - ``out_valid``
-     - 239.628
+     - 239.820
      - egress pipeline, valid input
    * - 391 to 398
      - ``out_verdict[v]``, v = 0 to 7
-     - 239.724 + 0.096 v
+     - 239.916 + 0.096 v
      - egress pipeline, verdict input bit v
    * - 399 to 782
      - ``out_desc[n]``, n = 0 to 383
-     - 240.492 + 0.096 n
+     - 240.684 + 0.096 n
      - egress pipeline, descriptor input bit n
 
 Place the ingress pipeline's output bits along its facing edge in the order
@@ -240,7 +241,7 @@ The scan pins of chains 8b to 8b+7 stand above partition b, numbered from the
 west (``u_bank0`` to ``u_bank3``), with ``scan_in[i]`` and ``scan_out[i]``
 side by side. The other 107 north pins (``axi_clk``, ``axi_rst_n``, every
 ``s_axi_*``, the five TAP pins, ``scan_en`` and ``test_mode``) stand between
-x = 225.516 and 237.420 um, above the middle channel. The pin placer orders
+x = 225.708 and 237.612 um, above the middle channel. The pin placer orders
 them inside that span, so take their positions from the LEF.
 
 
@@ -281,9 +282,9 @@ there.
 the top's final DEF, puts each rail's bumps on its grid, centres each pad on
 two straps of its rail, and prints a feed point on each of those straps at the
 bump's row and 6 um north and south of it, in the form that the top's sign-off
-configuration takes. Run on the final DEF of c8eb3a5, it gives exactly the
-points in that configuration, 234 on VDD and 252 on VSS. It must be run again
-whenever the M9 straps move.
+configuration takes. Run on the final DEF of c8efb64 (flow build), it gives
+exactly the points in that configuration, 234 on VDD and 252 on VSS. It must
+be run again whenever the M9 straps move.
 
 Static drop
 -----------
@@ -335,10 +336,8 @@ Power at flood
        partition bench
 
 In the same run the partition's worst static drop was 0.295% against its
-0.5%. The top's power, with its four partitions and six register files, comes
-from the sign-off run of the release commit, which has not been run yet. It
-is given in the Troon-SYG README, section Targets and results, together with
-the top's drop. The RAMs are counted at 3.0 mW for each ``fakeram_256x128``
+0.5%. The top's power and IR drop are given by its sign-off run (runs/signoff
+record). The RAMs are counted at 3.0 mW for each ``fakeram_256x128``
 and the register files at 1.5 mW for each ``fakeregfile_128x64``, the
 specification's estimates, so all power and drop figures are estimates.
 
@@ -531,8 +530,8 @@ in the band beside the first flop of top segment i. It then runs through that
 segment to ``scan_out[i]``. Further lockup latches stand wherever a chain
 changes between the core and AXI clock trees and wherever two scan cells lie
 more than 40 um apart. The chains were stitched from the placement of each
-level, and the netlist tests (``make netlist-tests`` on the layout of c8eb3a5)
-found them as follows.
+level, and the chain order of the layout of c8efb64 (flow build) gives them as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +550,7 @@ found them as follows.
    * - ``syg_top``
      - 32
      - 711 to 713
-     - 3 to 38
+     - 3 to 37
      - a partition segment of 350 or 351 flops and a top segment of 361 or
        362
 

@@ -563,8 +563,11 @@ Test modes
      - ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0
    * - ``mbist``
      - ``core_clk``, ``axi_clk``, ``tck``
-     - ``test_mode`` 0, ``scan_en`` 0, self-test select 1 at the macro
-       wrappers
+     - ``test_mode`` 0, ``scan_en`` 0, the same as ``func``
+
+The ``mbist`` constraints of both levels are the ``func`` ones, with the same
+clocks, budgets and exceptions. The self-test is started through the TAP, and
+no case analysis is set on the self-test select in the SRAM wrappers.
 
 In ``test_mode`` the AXI domain is clocked from ``clk`` through the test clock
 multiplexer, so it closes at the core period in ``capture``. Every clock gate
@@ -606,11 +609,12 @@ the long wire in its half cycle and missed setup by 131.8 ps at SS in
 ``func``, ``capture`` and ``mbist`` (the top's sign-off run of d88ecdb). The wires from a scan input pin to the first cell and from the last
 cell to a scan output pin are port wires, buffered like any other.
 
-The final netlists of both levels (the netlist tests' ``scan-shift-top``
-run on the layout of c8eb3a5) give partition segments of 350 and 351 flops
-and top segments of 361 and 362, so the chains hold 711 to 713 flops and 3 to
-37 lockup latches. A pattern then shifts in about 7.1 us at 100 MHz, and the
-two flops of imbalance are 0.3% of a chain, well inside the 3% limit.
+The chain order of the layout of c8efb64 (flow build) gives partition
+segments of 350 and 351 flops and top segments of 361 and 362, so the chains
+hold 711 to 713 flops. A chain has 3 to 37 lockup latches, 2 to 4 in its
+partition segment and 1 to 33 in its top segment. A pattern then shifts in
+about 7.1 us at 100 MHz, and the two flops of imbalance are 0.3% of a chain,
+well inside the 3% limit.
 
 
 Self-test
@@ -743,8 +747,8 @@ the clock tree:
     free height = 1150 x 1.3 / 42       = 35.6 um above the register files
     band        = 8.36 + 35.6           = 44.0 um, 44.22 on the row grid
     height      = 1.08 + 44.22 + 179.28 + 6 + 1.08 = 231.66 um
-    width       = 462.89 um, 8 sites short of 2 x height (463.32 um)
-    end margins = (462.89 - 2 x 1.08 - 422.47) / 2 = 19.13 um at each end of the row
+    width       = 2 x 231.66 = 463.32 um, exactly 2 x height
+    end margins = (463.32 - 2 x 1.08 - 422.47) / 2 = 19.34 um at each end of the row
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +759,7 @@ the clock tree:
    * - partition
      - 98.12 x 179.28 um, core 95.96 x 177.12 um
    * - die
-     - 462.89 x 231.66 um (107,233 um2, 1.998:1)
+     - 463.32 x 231.66 um (107,333 um2, 2:1)
    * - channels
      - 10 um
    * - north strip
@@ -763,7 +767,7 @@ the clock tree:
    * - band
      - 44.22 um tall, 35.82 um of it above the register files
    * - ends of the row
-     - 19.13 um each
+     - 19.34 um each
 
 The band's cells and register files (8,426 um2) would fit a band of about
 37 um at 50% utilization, so the wires add about 7 um to its height. If
@@ -778,12 +782,18 @@ The south edge carries 780 descriptor and verdict pins. Inputs stand to the
 west of the middle and outputs to the east, each group in its neighbour's bit
 order, with ``clk`` and ``rst_n`` at the middle. The Troon-SYG integration
 notes list the order. Leaving 10 um at each corner, 443 um of edge is
-available, so the pitch may be at most 443 / 780 = 0.57 um. Each group is
-placed within 150 um of the middle instead, at about 0.39 um (eight M5
-tracks), so that no pin lies more than about 160 um from the buffer. The
-register files lie under most of these pins, and the pins' M5 wires pass over
-the files to the input and output registers north of them. The port budgets
-leave 943 - 380 - 30 = 533 ps from an input pin to its register and
+available, so the pitch may be at most 443 / 780 = 0.57 um. The pin script
+allows each group 150 um beside the middle, but the pin placer packs each
+group in bit order at 0.096 um (two M5 tracks) into about 37 um next to it.
+In the layout of c8efb64, with x measured from the die's west edge, the
+inputs span x = 186.636 um (``in_desc[0]``) to 223.596 um (``in_ready``) and
+the outputs 239.724 um (``out_ready``) to 277.452 um (``out_desc[383]``), with
+``clk`` at the middle (231.660 um) and ``rst_n`` 2 um east of it. No pin
+therefore lies more than 46 um from the middle, and all of them stand within
+the span of the register file row (x = 120.86 to 342.48 um). The register
+files lie under most of these pins, and the pins' M5 wires pass over the files
+to the input and output registers north of them. The port budgets leave
+943 - 380 - 30 = 533 ps from an input pin to its register and
 943 - 420 - 30 = 493 ps from an output register to its pin.
 
 The AXI, TAP and scan pins lie on the north edge. The scan pins of chains
@@ -895,7 +905,7 @@ through M6 to M7 vias, and they join the M8 and M9 mesh above.
 Budgets
 =======
 
-Every figure in this table is derived or planned. None comes from a run yet.
+Every figure in this table is derived or planned, unless it names a run.
 
 .. list-table::
    :header-rows: 1
@@ -926,10 +936,10 @@ Every figure in this table is derived or planned. None comes from a run yet.
      - 10 um
      - at most 12 um
    * - die
-     - 462.89 x 231.66 um
+     - 463.32 x 231.66 um
      - 2:1
    * - south-edge pin pitch
-     - about 0.39 um
+     - 0.096 um, about 37 um per group (layout of c8efb64)
      - at most 0.57 um to fit
    * - static IR drop at flood power
      - 1.9% top, 0.5% partition
@@ -938,7 +948,7 @@ Every figure in this table is derived or planned. None comes from a run yet.
      - set by synthesis
      - at most 35% of cells at each level
    * - scan balance
-     - two flops in about 675
+     - two flops in about 712
      - longest chain within 3% of the mean
    * - sweep bound at P = 64
      - 20,480 cycles

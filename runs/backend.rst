@@ -33,8 +33,8 @@ Run                 Commit   Level     Stage           WNS (ps)  TNS (ps)  Hold 
 .. [2] The sign-off DRC deck, on a sample of the die's windows. Until d600fde the router's own check
    found the 4 markers of the final rows between the stacked tag macros, which now stand 2 um apart.
 
-``runs/syg_bank_layout.png`` is drawn from the final DEF of d600fde by ``flow/picture.tcl``
-(``make build/syg_bank/syg_bank.png``).
+``runs/syg_bank_layout.png`` is drawn from the final DEF of c8eb3a5 by ``flow/picture.tcl``. ``make
+pictures`` (``flow/pictures.mk``) draws the pictures at the end of each level's back end.
 
 .. _bank_routed: bank_routed.rst
 .. _top_trial: top_trial.rst
