@@ -61,8 +61,14 @@ early-top: synth-top views-bank $(BUILD)/views/fakeregfile_128x64.lef
 	$(SIGNOFF) run signoff/syg_top.toml --early $(BUILD)/syg_top/synth.v --out $(SIGNOFF_OUT)/syg_top.early
 
 # Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests and flat timing
+# The partition is finished first, since the top is laid out against its final views, and the own tests
+# read the final netlists and sign-off's extractions. With -j2 the partition's sign-off runs beside the
+# top's layout.
 .PHONY: signoff
-signoff: signoff-bank signoff-top netlist-tests flat-timing views
+signoff:
+	$(MAKE) backend-bank
+	$(MAKE) signoff-bank signoff-top
+	$(MAKE) netlist-tests flat-timing views
 
 # What CI runs, one step after another, with a count at the end
 CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \
