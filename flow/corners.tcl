@@ -48,14 +48,16 @@ proc read_tool_settings {} {
     }
 }
 
-# Repair slew, load and fanout with test_mode free and a slew margin
-# Under its case analysis the timer gives test_mode's nets no slew, and the net runs from the north edge
-# to the band's clock gates, where sign-off judges its slew in every mode. The margin covers the step from
-# the global routes to sign-off's extraction.
+# Repair slew, load and fanout with test_mode and scan_en free and a slew margin
+# Every mode holds both under case analysis, so the timer gives their nets no slew, while sign-off judges
+# it. The test_mode net runs from the north edge to the band's clock gates, and timing-driven placement
+# splits the scan_en net with small inverters, one of which drove 36 scan enables at 0.52 ns at SS. The
+# margin covers the step from the global routes to sign-off's extraction.
 proc repair_design_all_nets {} {
-    unset_case_analysis [get_ports test_mode]
+    set constants [get_ports {test_mode scan_en}]
+    unset_case_analysis $constants
     repair_design -slew_margin 10
-    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 $constants
 }
 
 # Modes of the flow
