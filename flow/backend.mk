@@ -96,3 +96,9 @@ slack-bank: backend-bank
 slack-top: backend-top
 	$(SIGNOFF_BUILD_CHECK)
 	$(SIGNOFF) run signoff/syg_top.toml --only slack,electrical --out $(SIGNOFF_RUNS)/syg_top.slack
+
+# Time borrowed at the top's partition-exit latches, from its final layout
+.PHONY: exit-borrow
+exit-borrow:
+	$(call BACKEND_ENV,syg_top) $(PNR_RUN) tests/exit_borrow.tcl > $(BUILD)/syg_top/exit_borrow.log 2>&1 || (tail -20 $(BUILD)/syg_top/exit_borrow.log; false)
+	@grep '^exit:' $(BUILD)/syg_top/exit_borrow.log
