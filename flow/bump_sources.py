@@ -6,8 +6,10 @@ import sys
 
 BUMP_PITCH_UM = 50.0
 PAD_HALF_UM = 8.0
-PAD_ROWS_UM = (-6.0, 0.0, 6.0)
-ROW_OFFSET_UM = 25.0
+# A pad lands on each M9 strap under it over its whole height, so it feeds every micrometre of the strap.
+# The first row stands over the register files' north half and the dense cells north of them.
+PAD_ROWS_UM = tuple(float(step) for step in range(-7, 8))
+ROW_OFFSET_UM = 12.0
 
 def read_straps(def_path, layer):
     units = 1000
