@@ -371,10 +371,13 @@ requirements and the specification and interface documents.
      - The die is 462.89 x 231.66 um, a ratio of 1.998, and the band is not a
        whole number of rows.
      - minor
-     - Open. Widening the core to the snapped rows gives exactly 2:1, but
-       that layout missed hold by 1.85 ps at FF in ``shift`` and ``capture``
-       on AXI write-data inputs, so the layout of c8eb3a5 stands.
-     - floorplan check (``check-floorplan-top``), whose outline item fails
+     - The core is widened to the snapped rows, which gives 463.32 x 231.66
+       um, exactly 2:1. The first such layout missed hold by 1.85 ps at FF in
+       ``shift`` and ``capture`` on AXI write-data inputs, because hold was
+       repaired in ``func`` alone. The flow now repairs hold in every mode
+       and pads what is left in an ECO stage after routing.
+     - floorplan check (``check-floorplan-top``), outline 2.0000:1, and the
+       top's sign-off of release 1.0 (``runs/signoff_release_1.0.rst``)
    * - 4.5
      - Figures left from before the change: a 13-cycle round trip in the
        budgets, one register stage on the return path, and chain lengths
@@ -391,3 +394,104 @@ requirements and the specification and interface documents.
      - none
      - They held, and nothing was changed.
      - top ``latency`` and ``one_source``, floorplan check in CI
+
+Review of the changed power plan
+================================
+
+Before release 1.0 the plan changed in three places: the bump rows and the
+feed points with which sign-off judges the top's drop, the exact 2:1 die, and
+the order of the top's scan segments, which puts every partition-exit latch
+on ``core_clk``. These changes were reviewed against the requirements alone,
+with the top's final DEF of 96bded2 at hand. The drop figures in this table
+come from ``signoff run signoff/syg_top.toml --only power,ir`` on the layout
+of 96bded2, which equals that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 5.1
+     - The ground rail passes only because one feed point of each ground
+       strap stands 0.12 um north of the via that joins the southmost ground
+       M8 strap (y = 4.08 um), which runs over the register files. A bump
+       placed 1 um north of its site, or a round pad that reaches fewer
+       points, fails the top's 1.9% share.
+     - serious
+     - Open in release 1.0, whose first row stands at 12 um. With the first
+       row at 13 um the ground drop is 2.35%, and at 10 um it is 1.66% on
+       VSS and 1.78% on VDD, with both southmost M8 straps under the pad.
+       The next release is to move the row to 10 um and judge it at 8 and
+       12 um too. Until then the chip's first bump row must stand at 12 um
+       or at most 2 um south of it.
+     - ``runs/closure.rst``, trials at 10 and 13 um
+   * - 5.2
+     - Read as the pitch of the whole array, "bumps on a 50 um pitch" allows
+       45 sites for both rails. The plan puts 45 on each rail, with the VSS
+       column 22.4 um east of the VDD column.
+     - serious
+     - Open. The plan reads the pitch per rail, as the chip's grid would
+       for each supply, and the drop under the stricter reading was not
+       analysed.
+     - none
+   * - 5.3
+     - The ideal feed points leave out the resistance of the bump, the pad
+       and the V9 cuts. At 30 mOhm the most loaded bumps of the first row
+       would add about 0.06%, a quarter of the ground rail's margin.
+     - minor
+     - Open. The integration notes give the whole 3% from the bumps down,
+       so this resistance belongs to the chip's budget.
+     - none
+   * - 5.4
+     - The moved row was checked against the partitions, which span about
+       45 to 225 um. No point of a partition lies more than about 18 um
+       from a feed row, against 19 um before, and the top row no longer
+       overhangs the die.
+     - none
+     - Nothing was changed.
+     - none
+   * - 5.5
+     - The share 1.25 x (1.9% + 0.5%) = 3% keeps no margin of its own, and
+       no document gives the corner or temperature of the drop analysis.
+     - minor
+     - Sign-off judges the drop at the power of the flood workload at TT on
+       its own grid model. The temperature behind that model is not stated,
+       and is open.
+     - partition and top sign-off ``ir``
+   * - 5.6
+     - The specification tied the drop figures of the bump trials to the
+       release's sign-off record, while they were measured on the layout of
+       c8efb64.
+     - minor
+     - The specification now cites the trials' own record.
+     - ``runs/closure.rst``
+   * - 5.7
+     - The floorplan derivation gave the row as 4 x 98.12 + 30 = 422.47 um
+       and the band as 44.22 um on the row grid, while 98.12 rounds the
+       partition's 98.118 um and 44.22 um is 163.78 rows of 0.27 um.
+     - minor
+     - The derivation uses 98.118 um and gives 44.22 um as placed. The
+       partitions stand at y = 45.30 um, 0.21 um off the top's rows, which
+       a hardened block need not follow.
+     - floorplan check (``check-floorplan-top``)
+   * - 5.8
+     - An exit latch on ``core_clk`` closes on the edge at which the next
+       flop samples, so it adds no hold margin over a direct wire, and hold
+       at each exit rests on the partition's clock-to-``scan_out`` path.
+     - minor
+     - Nothing was changed. Sign-off times those paths for hold in every
+       mode and they pass.
+     - top sign-off ``slack``
+   * - 5.9
+     - Six exit latches still borrow, so the top's sign-off setup figure
+       stays at 0 ps and hides the margin of the paths after them, and the
+       specification said that the latch's half cycle covered only the
+       short wire.
+     - minor
+     - The specification now gives the borrow and the slack after the
+       latches, which ``make exit-borrow`` reports.
+     - ``make exit-borrow``

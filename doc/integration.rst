@@ -254,7 +254,8 @@ Bumps
 The block brings its supply out on M9, whose straps run north and south, 1.6
 um wide, with the straps of each rail 12.5 um apart. Each rail has 45 bumps on
 a 50 um pitch, nine columns by five rows. The two rails share rows, with the
-first row over the band of top logic, and their columns alternate. Each 16 um
+first row over the register files and the band of top logic, and their columns
+alternate. Each 16 um
 pad is centred between the two M9 straps of its rail nearest its grid point.
 Coordinates are measured from the die's south-west corner.
 
@@ -269,22 +270,25 @@ Coordinates are measured from the die's south-west corner.
    * - VDD
      - 45
      - 25.43 + 50k, k = 0 to 8
-     - 25, 75, 125, 175, 225
+     - 12, 62, 112, 162, 212
    * - VSS
      - 45
      - 47.83 + 50k, k = 0 to 8
-     - 25, 75, 125, 175, 225
+     - 12, 62, 112, 162, 212
 
 Put the chip's bumps at these sites, because the top's drop is judged with its feed points
-there.
+there. The ground rail is sensitive to where the first row stands: with that row 1 um further
+north (13 um) its drop reaches 2.35%, over the top's 1.9% share, while at 10 um it is 1.66%
+(``runs/closure.rst``). Place the first row at 12 um or up to 2 um south of it.
 
 ``flow/bump_sources.py`` makes those feed points. It reads the M9 straps from
 the top's final DEF, puts each rail's bumps on its grid, centres each pad on
-two straps of its rail, and prints a feed point on each of those straps at the
-bump's row and 6 um north and south of it, in the form that the top's sign-off
-configuration takes. Run on the final DEF of c8efb64 (flow build), it gives
-exactly the points in that configuration, 234 on VDD and 252 on VSS. It must
-be run again whenever the M9 straps move.
+two straps of its rail, and prints a feed point on each of those straps at
+every micrometre from 7 um south to 7 um north of the bump's row, in the form
+that the top's sign-off configuration takes. A pad lands on its straps through
+a via array over its whole height, which these points stand for. Run on the
+final DEF of 96bded2, it gives exactly the points in that configuration, 1,332
+on VDD and 1,350 on VSS. It must be run again whenever the M9 straps move.
 
 Static drop
 -----------

@@ -603,8 +603,13 @@ apart. The latch of a partition exit is a top cell beside the first flop of
 the top segment and runs on that flop's clock. The wire from the partition's
 ``scan_out`` on its north edge to the band is about 200 um long, and ends at
 the latch, which closes a full cycle after the partition's last flop
-launches; the latch's own half cycle then covers only the short wire to the
-flop beside it. A latch at the partition's end, as first built, had to carry
+launches. Each top segment starts with flops on the core clock's trees, so
+every exit latch runs on ``core_clk``. Where the latch opens before the data
+arrive it borrows, and the path from the latch to the flop beside it carries
+the rest of the cycle. In release 1.0 six of the 32 exit latches borrow, up
+to 149.5 ps at SS in ``func``, and the paths after them keep at least
++241.5 ps (``make exit-borrow``, ``runs/closure.rst``). Sign-off reports
+such a path as 0 ps of setup slack. A latch at the partition's end, as first built, had to carry
 the long wire in its half cycle and missed setup by 131.8 ps at SS in
 ``func``, ``capture`` and ``mbist`` (the top's sign-off run of d88ecdb). The wires from a scan input pin to the first cell and from the last
 cell to a scan output pin are port wires, buffered like any other.
@@ -697,7 +702,7 @@ Die size
 
 The row holds four partitions and three channels of 10 um, which stay 2 um
 under the limit so that rounding to the placement grid can never break it.
-The row is 4 x 98.12 + 3 x 10 = 422.47 um long. A strip of 6 um between the
+The row is 4 x 98.118 + 3 x 10 = 422.47 um long. A strip of 6 um between the
 row and the north edge carries the top's north pins and its wires to the
 partitions' scan ports.
 
@@ -745,7 +750,7 @@ the clock tree:
 .. code-block:: text
 
     free height = 1150 x 1.3 / 42       = 35.6 um above the register files
-    band        = 8.36 + 35.6           = 44.0 um, 44.22 on the row grid
+    band        = 8.36 + 35.6           = 44.0 um, 44.22 as placed
     height      = 1.08 + 44.22 + 179.28 + 6 + 1.08 = 231.66 um
     width       = 2 x 231.66 = 463.32 um, exactly 2 x height
     end margins = (463.32 - 2 x 1.08 - 422.47) / 2 = 19.34 um at each end of the row
@@ -886,14 +891,21 @@ takes each partition's power, its RAMs included, from the partition's own
 run. The logic's power comes from the workload runs of the two benches.
 
 Bumps for each rail stand on a 50 um pitch, which gives nine columns and five
-rows of them over the die. The two rails share rows, with the first row over
-the band, and their columns alternate. Each 16 um pad is centred on the two
+rows of them over the die. The two rails share rows, with the first row 12 um
+from the south edge, over the north half of the register files and the band's
+densest cells, and their columns alternate. Each 16 um pad is centred on the two
 M9 straps of its own rail nearest its grid point, so each VSS column stands
 22.4 um east of its VDD column instead of half a pitch. With the ground bumps
 half a pitch off in both directions, as first planned, no ground bump stood
 over the band and each covered one strap. A drop analysis of the layout of 346749f then gave
 2.91% on VSS at flood power against the top's 1.9%, and the bumps were moved
-(9bfdf82).
+(9bfdf82). Sign-off's own drop analysis of the layout of c8efb64 then gave
+2.47% on VDD and 4.09% on VSS with the first row at 25 um and three feed
+points on each strap, worst at the register files. With the first row at 12 um
+it gave 1.78% and 2.45%, and with each pad feeding its two straps at every
+micrometre of its height, as a pad's via array does, 1.77% and 1.69%
+(``runs/closure.rst``). Release 1.0 takes that plan, and its sign-off record
+gives the figures on its own layout.
 
 M8 and M9 carry the top's mesh. A partition's grid has M1 and M2 rails and M5
 and M6 straps, which cross its macros and join their M4 supply pins, and its
