@@ -75,11 +75,10 @@ Findings
      - serious
      - The partition bench has a ``workload`` run that replays one bank's
        share of the flood.
-     - partition ``workload``: 33.2 mW and a drop of 0.30% on VDD and 0.28%
-       on VSS in the partition's sign-off of c8eb3a5. The top's power and
-       ir checks cannot run (``signoff/pending``), and the top's own check
-       (``make top-power-ir``) gives 1.44% on VDD and 1.46% on VSS at flood
-       power
+     - partition ``workload``: 33.2 mW and a drop of 0.29% on VDD and 0.28%
+       on VSS in the partition's sign-off of release 1.0 (0e6e65f). The
+       top's sign-off of the same release counts each partition at that
+       power, 206.0 mW in all, and gives 1.77% on VDD and 1.69% on VSS
    * - 1.6
      - The guard failed open. It took traffic about 260 cycles after
        ``rst_n`` under a reset-value key, where one valid RST lists every
@@ -272,9 +271,10 @@ Review of the changed plan
      - top ``resets`` at seeds 1 to 3, passed: a read and a write taken at
        the edge at which ready falls (edge 3 or 4 after ``rst_n`` fell) are
        answered 15 or 16 edges after it rose, a read with the value after the
-       reset. Sign-off slack on the ``s_axi`` ready outputs (see runs/signoff
-       record) comes from the sign-off run of the release commit, which has
-       not been run yet.
+       reset. The top's sign-off of release 1.0 (0e6e65f) gives the ready
+       outputs +690.1 ps (``s_axi_awready``), +690.0 ps (``s_axi_wready``)
+       and +713.3 ps (``s_axi_arready``) against their 940 ps budget at SS
+       in ``func``.
    * - 3.5
      - With the AXI-to-core request passed as a flag that changes once per
        access, ``axi_rst_n`` alone set the slave's flag to 0 while the core's

@@ -8,8 +8,9 @@ one beside each 400GbE port, between that port's ingress and egress
 pipelines. The ports and registers are defined in the Troon-SYG interface, and
 the design, floorplan and budgets in the Troon-SYG specification.
 
-Positions, scan chains and other layout figures in these notes come from the
-layout of commit c8efb64 (flow build), whose die is exactly 2:1. Power figures
+Positions come from the layout of commit c8efb64 (flow build), whose die is
+exactly 2:1, and release 1.0 (0e6e65f) places every pin at the same position.
+Scan chains and power figures come from release 1.0. Power figures
 and test results name the run that gave them. The LEF and Liberty views that
 you receive are built from the release commit, and they are the reference for
 positions and delays.
@@ -336,12 +337,15 @@ Power at flood
      - Run
    * - ``syg_bank``, each
      - 33.2 mW
-     - sign-off of c8eb3a5 (``make signoff``), flood workload of the
+     - sign-off of release 1.0 (``make signoff``), flood workload of the
        partition bench
+   * - ``syg_top``, with the four partitions
+     - 206.0 mW
+     - sign-off of release 1.0, flood workload of the top bench
 
-In the same run the partition's worst static drop was 0.295% against its
-0.5%. The top's power and IR drop are given by its sign-off run (runs/signoff
-record). The RAMs are counted at 3.0 mW for each ``fakeram_256x128``
+In the same runs the partition's worst static drop was 0.29% on VDD and
+0.28% on VSS against its 0.5%, and the top's 1.77% on VDD and 1.69% on VSS
+against its 1.9% (``runs/signoff_release_1.0.rst``). The RAMs are counted at 3.0 mW for each ``fakeram_256x128``
 and the register files at 1.5 mW for each ``fakeregfile_128x64``, the
 specification's estimates, so all power and drop figures are estimates.
 
@@ -534,8 +538,7 @@ in the band beside the first flop of top segment i. It then runs through that
 segment to ``scan_out[i]``. Further lockup latches stand wherever a chain
 changes between the core and AXI clock trees and wherever two scan cells lie
 more than 40 um apart. The chains were stitched from the placement of each
-level, and the chain order of the layout of c8efb64 (flow build) gives them as
-follows.
+level, and the chain order of release 1.0 (0e6e65f) gives them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +557,7 @@ follows.
    * - ``syg_top``
      - 32
      - 711 to 713
-     - 3 to 37
+     - 3 to 39
      - a partition segment of 350 or 351 flops and a top segment of 361 or
        362
 
@@ -718,7 +721,7 @@ back. The start reaches the core two or three ``clk`` cycles after it leaves
 the TAP, and done reaches the TAP two ``tck`` cycles after it rises, which
 makes about 125 ``tck`` cycles at 50 MHz in all. These counts are derived
 from the RTL. The memory test of ``make netlist-tests`` (``mbist-tap-top`` on
-the netlist of c8eb3a5) polls at intervals of 1.46 us and read done 0 at its
+the netlist of release 1.0) polls at intervals of 1.46 us and read done 0 at its
 second poll and 1 at its third, about 2.3 us and 3.8 us after the start,
 which agrees with them but does not measure them. After done rises the
 partitions empty their tables, in about 260 cycles, and traffic resumes

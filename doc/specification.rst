@@ -614,10 +614,10 @@ the long wire in its half cycle and missed setup by 131.8 ps at SS in
 ``func``, ``capture`` and ``mbist`` (the top's sign-off run of d88ecdb). The wires from a scan input pin to the first cell and from the last
 cell to a scan output pin are port wires, buffered like any other.
 
-The chain order of the layout of c8efb64 (flow build) gives partition
-segments of 350 and 351 flops and top segments of 361 and 362, so the chains
-hold 711 to 713 flops. A chain has 3 to 37 lockup latches, 2 to 4 in its
-partition segment and 1 to 33 in its top segment. A pattern then shifts in
+The chain order of release 1.0 (0e6e65f) gives partition segments of 350 and
+351 flops and top segments of 361 and 362, so the chains hold 711 to 713
+flops. A chain has 3 to 39 lockup latches, 2 to 4 in its partition segment and
+1 to 35 in its top segment, 312 at the top in all. A pattern then shifts in
 about 7.1 us at 100 MHz, and the two flops of imbalance are 0.3% of a chain,
 well inside the 3% limit.
 

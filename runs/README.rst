@@ -50,6 +50,10 @@ Run                 Commit         Level     Stage                WNS (ps)      
 `outline_trial`_    0e887f8        syg_top   sign-off [16]_       not recorded  not recorded  -1.85         not recorded  not recorded       0             47,441        not recorded
 `outline_trial`_    trial [17]_    syg_top   global route         -208.6        not recorded  not recorded  not recorded  not recorded       n/a           not recorded  not recorded
 `top_bench`_        e8d302b        syg_top   RTL bench            n/a           n/a           n/a           n/a           n/a                n/a           n/a           n/a
+`closure`_          c8efb64        syg_top   sign-off [18]_       0 [15]_       0             +12.0         0.0991        0                  0             47,158        80,003
+`closure`_          96bded2        syg_top   sign-off [19]_       0 [15]_       0             +9.8          0.0999        0                  n/a           47,029        79,971
+`release_1.0`_      0e6e65f        syg_bank  sign-off [20]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
+`release_1.0`_      0e6e65f        syg_top   sign-off [20]_       0 [15]_       0             +9.8          0.0999        0                  0             47,029        79,971
 ==================  =============  ========  ===================  ============  ============  ============  ============  =================  ============  ============  ============
 
 The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in
@@ -80,13 +84,20 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
    stopped failing. Its layout placed 47,716 cells at 75.7% utilization.
 .. [14] Area is the flow's final cell and macro area. The top was SIGNOFF OPEN on its power and IR
    rows alone, because sign-off refused the top's limits of that time.
-.. [15] Time borrowed by the partition-exit lockup latches. The worst register endpoint is +37.6 ps
-   in the flat timing check of the same run.
+.. [15] Time borrowed by the partition-exit lockup latches. For c8eb3a5 the worst register endpoint
+   is +37.6 ps in the flat timing check of the same run.
 .. [16] The 2:1 die of 0e887f8. Sign-off was stopped after its routing check, and hold is its figure
    at FF in ``shift`` and ``capture``. DRC is the router's count.
 .. [17] The 2:1 floorplan of 0e887f8 with one more hold pass at global route, under the mission
    constraints with ``test_mode`` held at 1, which was not kept. The route stage stopped on its 5%
    setup limit.
+.. [18] The exact 2:1 die with hold repaired in every mode. SIGNOFF FAIL on slew, 36 scan enable pins
+   at up to 0.52 ns against 0.32, and on IR drop, 2.47% on VDD and 4.09% on VSS with the bump plan of
+   that time. Every other check passed. Area is the flow's final cell and macro area.
+.. [19] Slack and electrical checks only, with ``scan_en`` freed in design repair. The layout equals
+   that of release 1.0.
+.. [20] SIGNOFF PASS at both levels in ``make signoff`` from a clean checkout. Area is the flow's
+   final cell and macro area.
 
 .. _bank_first: bank_first.rst
 .. _top_band: top_band.rst
@@ -105,3 +116,5 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. _signoff_c8eb3a5: signoff_c8eb3a5.rst
 .. _outline_trial: outline_trial.rst
 .. _top_bench: bench_backpressure_resets.rst
+.. _closure: closure.rst
+.. _release_1.0: signoff_release_1.0.rst

@@ -33,7 +33,9 @@ Run                 Commit   Level     Stage           WNS (ps)  TNS (ps)  Hold 
 .. [2] The sign-off DRC deck, on a sample of the die's windows. Until d600fde the router's own check
    found the 4 markers of the final rows between the stacked tag macros, which now stand 2 um apart.
 
-``runs/syg_bank_layout.png`` is drawn from the final DEF of c8eb3a5 by ``flow/picture.tcl``. ``make
+``runs/syg_bank_layout.png``, ``runs/syg_top_layout.png`` and ``runs/syg_top_density.png`` are
+drawn from the final DEFs of release 1.0 (0e6e65f) by ``flow/picture.tcl`` and
+``flow/picture_density.tcl``. ``make
 pictures`` (``flow/pictures.mk``) draws the pictures at the end of each level's back end.
 
 .. _bank_routed: bank_routed.rst

@@ -1,28 +1,29 @@
 name,figure,value
 syg_bank,bench_bank_latency_cycles,7
-syg_bank,cell_area_um2,2362.56
+syg_bank,cell_area_um2,2356.67
 syg_bank,core_area_um2,16996.1
 syg_bank,die_area_um2,17590.6
 syg_bank,excepted_endpoints,0
 syg_bank,exceptions,6
-syg_bank,hold_slack_ns,0.007147
+syg_bank,hold_slack_ns,0.009456
 syg_bank,period_ns,0.943
-syg_bank,power_mw,33.2232
-syg_bank,setup_slack_ns,0.057934
+syg_bank,power_mw,33.2099
+syg_bank,setup_slack_ns,0.057257
 syg_bank,synth_cells,13977
 syg_bank,timed_endpoints,25428
-syg_bank,wire_length_um,151377
+syg_bank,wire_length_um,148985
 syg_top,bench_accepted_per_kcycle,1000
 syg_top,bench_verdict_latency_cycles,27
-syg_top,cell_area_um2,7749.08
-syg_top,core_area_um2,105737
-syg_top,die_area_um2,107233
+syg_top,cell_area_um2,7672.99
+syg_top,core_area_um2,105836
+syg_top,die_area_um2,107333
 syg_top,excepted_endpoints,464
 syg_top,exceptions,14
-syg_top,hold_slack_ns,0.006226
+syg_top,hold_slack_ns,0.009849
 syg_top,max_delays_ns,0.943
 syg_top,period_ns,0.943
+syg_top,power_mw,206.032
 syg_top,setup_slack_ns,0
 syg_top,synth_cells,37643
-syg_top,timed_endpoints,99524
-syg_top,wire_length_um,436519
+syg_top,timed_endpoints,99516
+syg_top,wire_length_um,433573
