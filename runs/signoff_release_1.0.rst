@@ -20,9 +20,9 @@ Verdicts
     make signoff, syg_top
     SIGNOFF PASS syg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     --release, syg_bank
-    @@BANK_RELEASE@@
+    SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     --release, syg_top
-    @@TOP_RELEASE@@
+    (had not ended when this record was written, see below)
 
 The ``record`` check was not applicable in ``make signoff`` because that run wrote the figures to
 ``runs/signoff.csv`` (``--record``). The release runs compared their figures with that file.
@@ -124,6 +124,22 @@ to agree line for line, and the chain order file.
 The floorplan check passed on both levels' placed layouts of the same build (``make
 check-floorplan`` and ``make check-floorplan-top``), with the top's outline at 2.0000:1, chain
 segments within one flop and no hop over 40 um without a lockup latch.
+
+Release runs
+------------
+
+The partition's release run passed every check of ``make signoff`` again, planted its 3 release-only
+faults (swapped scan flops for the floorplan check, a flop dropped from a routed chain for scan shift,
+a reset register tied low for the four-state check), each caught, and found every recorded
+figure within 2% of ``runs/signoff.csv``::
+
+    PASS  faults       3 of 3 items passed, 58 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's release run had not ended when this record was written. Every check that had ended passed
+(lock, size, structure, design, LVS, grid, placement, crossings and equivalence), and its 5 release-only
+faults had not been planted yet.
 
 Not covered
 -----------
