@@ -137,12 +137,11 @@ figure within 2% of ``runs/signoff.csv``::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The top's release run had not ended when this record was written, 73 minutes after it started. Every
-check that had ended passed, with the same figures as in ``make signoff`` where it gives one: lock,
-size, structure, design, LVS, grid, placement, crossings, equivalence, rtl, bench, macros, coverage,
-parasitics, electrical, slack (84 of 84) and corners. Power, gatesim, routing, IR, DRC, the constraint
-checks, mutants, goals, record and its 5 release-only faults had not reported, so the top has no
-release verdict in this record.
+The top's release run had not ended when this record was written, 83 minutes after it started. Every
+check that had ended passed: lock, size, structure, design, LVS, grid, placement, crossings,
+equivalence, rtl, bench, macros, coverage, parasitics, electrical, slack (84 of 84), corners, power,
+routing and gatesim. IR, DRC, the constraint checks, mutants, goals, record and its 5 release-only
+faults had not reported, so the top has no release verdict in this record.
 
 Not covered
 -----------
