@@ -97,8 +97,13 @@ slack-top: backend-top
 	$(SIGNOFF_BUILD_CHECK)
 	$(SIGNOFF) run signoff/syg_top.toml --only slack,electrical --out $(SIGNOFF_RUNS)/syg_top.slack
 
-# Time borrowed at the top's partition-exit latches, from its final layout
+# Time borrowed at the top's partition-exit latches and slack by endpoint class, from its final layout
+# Each corner is timed in a session of its own, and the two corners' tables are joined at the end.
 .PHONY: exit-borrow
 exit-borrow:
-	$(call BACKEND_ENV,syg_top) $(PNR_RUN) tests/exit_borrow.tcl > $(BUILD)/syg_top/exit_borrow.log 2>&1 || (tail -20 $(BUILD)/syg_top/exit_borrow.log; false)
-	@grep '^exit:' $(BUILD)/syg_top/exit_borrow.log
+	rm -f $(BUILD)/syg_top/exit_borrow.txt $(BUILD)/syg_top/exit_borrow_ss.txt $(BUILD)/syg_top/exit_borrow_ff.txt
+	for corner in ss ff; do \
+	  $(call BACKEND_ENV,syg_top) FLOW_CORNER=$$corner $(PNR_RUN) tests/exit_borrow.tcl > $(BUILD)/syg_top/exit_borrow_$$corner.log 2>&1 || (tail -20 $(BUILD)/syg_top/exit_borrow_$$corner.log; exit 1) || exit 1; \
+	done
+	@grep -h '^exit:' $(BUILD)/syg_top/exit_borrow_ss.log $(BUILD)/syg_top/exit_borrow_ff.log
+	cat $(BUILD)/syg_top/exit_borrow_ss.txt $(BUILD)/syg_top/exit_borrow_ff.txt > $(BUILD)/syg_top/exit_borrow.txt
