@@ -50,7 +50,8 @@
       "+test=clear",
       "+test=bist",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=lifetime_raise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ BANK_BENCH_PERIOD_NS ?= 0.943
 # Runs, with plusargs joined by commas
 BANK_BENCH_RUNS ?= test=workload test=latency test=insert_insert test=insert_lookup \
   test=sweep_insert test=flood test=flood_now test=clear test=bist \
-  test=mixed,seed=1 test=mixed,seed=2
+  test=mixed,seed=1 test=mixed,seed=2 test=lifetime_raise
 
 # Packages first
 BANK_RTL ?= $(wildcard rtl/common/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
@@ -39,3 +39,13 @@ $(BANK_BENCH_DIR)/syg_bank_tb: $(BANK_RTL) $(BANK_MODELS) $(BANK_BENCH_FILES)
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(THREADS) --top-module syg_bank_tb --Mdir $(BANK_BENCH_DIR)/obj -o ../syg_bank_tb \
 	  $^ > $(BANK_BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BANK_BENCH_DIR)/build.log; exit 1)
+
+# Survivors of the mutation check
+# Survivor 17 must fail lifetime_raise, and survivor 11 the memory test with a stuck age cell, while
+# the unmodified RTL passes both. Survivors 3 and 15 are proved equivalent to the pipeline instead.
+BANK_MUTANT_DIR := $(BUILD)/bank_mutants
+BANK_STUCK_MODELS := tests/bank_mutant_stuck_ram.sv tb/models/fakeregfile_128x64.sv $(wildcard tb/models/cells/*.sv)
+
+.PHONY: bank-mutants
+bank-mutants:
+	@tests/bank_mutant_survivors.sh $(BANK_MUTANT_DIR) "$(BANK_STUCK_MODELS)"
