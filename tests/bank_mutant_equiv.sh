@@ -116,6 +116,12 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 STUB
 echo "proving survivor $number against the pipeline, induction depth $depth"
-yosys -q -l "$out/equiv.log" -s "$out/equiv.ys"
+# An undecided proof fails: the run is stopped after EQUIV_TIMEOUT seconds (default 900)
+timeout "${EQUIV_TIMEOUT:-900}" yosys -q -l "$out/equiv.log" -s "$out/equiv.ys"
+status=$?
+if [ $status -ne 0 ]; then
+  echo "survivor $number: not proved (exit $status; 124 is the time limit)"
+  exit 1
+fi
 grep -E 'Found [0-9]+ \$equiv cells|proven|unproven' "$out/equiv.log" | tail -n 5
 echo "survivor $number: equivalent"
