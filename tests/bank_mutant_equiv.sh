@@ -117,8 +117,8 @@ endmodule
 STUB
 echo "proving survivor $number against the pipeline, induction depth $depth"
 # An undecided proof fails: the run is stopped after EQUIV_TIMEOUT seconds (default 900)
-timeout "${EQUIV_TIMEOUT:-900}" yosys -q -l "$out/equiv.log" -s "$out/equiv.ys"
-status=$?
+status=0
+timeout "${EQUIV_TIMEOUT:-900}" yosys -q -l "$out/equiv.log" -s "$out/equiv.ys" || status=$?
 if [ $status -ne 0 ]; then
   echo "survivor $number: not proved (exit $status; 124 is the time limit)"
   exit 1
