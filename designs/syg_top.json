@@ -75,7 +75,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=tap",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,7 @@ TOP_BENCH_SOURCES := tb/syg_ref_pkg.sv $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(R
 
 # Runs of the top testbench, one per plusargs entry
 TOP_BENCH_RUNS := workload one_source latency cookie enable victim age_wrap backpressure \
-  registers tap resets
+  registers tap resets sweep
 
 # Reference model vectors
 $(BENCH_BUILD)/vectors/Vmodel_vectors_tb: tb/syg_ref_pkg.sv tests/model_vectors_tb.sv
