@@ -72,7 +72,7 @@ signoff:
 
 # What CI runs, one step after another, with a count at the end
 CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \
-  check-floorplan-fails equiv-bank early-bank views-bank early-top
+  check-floorplan-fails bump-plan equiv-bank early-bank views-bank early-top
 
 ci:
 	@passed=0; failed=0; \

@@ -107,3 +107,29 @@ exit-borrow:
 	done
 	@grep -h '^exit:' $(BUILD)/syg_top/exit_borrow_ss.log $(BUILD)/syg_top/exit_borrow_ff.log
 	cat $(BUILD)/syg_top/exit_borrow_ss.txt $(BUILD)/syg_top/exit_borrow_ff.txt > $(BUILD)/syg_top/exit_borrow.txt
+
+# Drop trial of a candidate top grid (flow/grid_trial.tcl): make grid-trial TRIAL=NAME TRIAL_GRID=FILE
+# lays the grid of FILE on the placed top, derives the bump feed points at the nominal site and moved by
+# the tolerance to the north, south, east and west, and solves both rails for each. The instance powers
+# come from the top's last sign-off power run (TRIAL_POWER), the partitions' and register files' from
+# the limits.
+TRIAL ?= trial
+TRIAL_GRID ?= /dev/null
+TRIAL_POWER ?= $(SIGNOFF_RUNS)/syg_top/power/instances.tsv
+TRIAL_DIR = $(BUILD)/grid_trials/$(TRIAL)
+TRIAL_SHIFTS := nominal:0:0 north:0:2 south:0:-2 east:2:0 west:-2:0
+TRIAL_ENV = $(call BACKEND_ENV,syg_top) TRIAL_OUT=$(TRIAL_DIR) TRIAL_POWER=$(TRIAL_POWER) \
+  TRIAL_PARTITION_W=0.03320988 TRIAL_FILE_W=0.0015
+.PHONY: grid-trial
+grid-trial: $(BUILD)/syg_top/9_cts.odb
+	@mkdir -p $(TRIAL_DIR)
+	$(TRIAL_ENV) TRIAL_STEP=grid TRIAL_ODB=$(BUILD)/syg_top/9_cts.odb TRIAL_GRID=$(abspath $(TRIAL_GRID)) $(PNR_RUN) flow/grid_trial.tcl > $(TRIAL_DIR)/grid.log 2>&1 || (tail -20 $(TRIAL_DIR)/grid.log; false)
+	@for shift in $(TRIAL_SHIFTS); do \
+	  name=$${shift%%:*}; rest=$${shift#*:}; dx=$${rest%%:*}; dy=$${rest#*:}; \
+	  mkdir -p $(TRIAL_DIR)/$$name; ln -sf ../grid.odb $(TRIAL_DIR)/$$name/grid.odb; \
+	  python3 flow/bump_sources.py $(TRIAL_DIR)/grid.def --shift-x $$dx --shift-y $$dy --vsrc $(TRIAL_DIR)/$$name || exit 1; \
+	  for net in VDD VSS; do \
+	    $(TRIAL_ENV) TRIAL_OUT=$(TRIAL_DIR)/$$name TRIAL_STEP=solve TRIAL_NET=$$net $(PNR_RUN) flow/grid_trial.tcl > $(TRIAL_DIR)/$$name/$$net.log 2>&1 || (tail -20 $(TRIAL_DIR)/$$name/$$net.log; exit 1) || exit 1; \
+	    printf 'grid-trial: %s %s %s %s\n' $(TRIAL) $$name $$net "$$(grep 'Percentage drop' $(TRIAL_DIR)/$$name/$$net.log | awk '{print $$(NF-1) "%"}')"; \
+	  done; \
+	done

@@ -47,7 +47,7 @@ endef
 
 # The top follows the content of the partition's views, placed or routed, whichever was written last
 EXTRA_syg_bank :=
-EXTRA_syg_top = $(BUILD)/syg_bank/abstract/syg_bank.lef $(BUILD)/syg_bank/abstract/syg_bank_ss.lib \
+EXTRA_syg_top = flow/power_grid_top.tcl $(BUILD)/syg_bank/abstract/syg_bank.lef $(BUILD)/syg_bank/abstract/syg_bank_ss.lib \
   $(BUILD)/views/fakeregfile_128x64.lef
 
 # Register file view with its supply bars trimmed
@@ -106,3 +106,19 @@ check-floorplan-top-fails: $(BUILD)/syg_top/8_stitch.odb
 equiv-bank: $(BUILD)/syg_bank/synth.v $(BUILD)/syg_bank/8_stitch.odb
 	$(EQUIV_RUN) syg_bank $(BUILD)/syg_bank synth.v $(BANK_RTL)
 	$(EQUIV_RUN) syg_bank $(BUILD)/syg_bank 8_stitch.v $(BANK_RTL)
+
+# Bump plan check: the top's array on the grid's M9 straps passes, and a site under the pitch, a
+# pad off the die and release 1.0's sparse straps each fail it
+.PHONY: bump-plan
+bump-plan:
+	@mkdir -p $(BUILD)/bump_plan
+	python3 tests/bump_plan_def.py 5.8 1.9 > $(BUILD)/bump_plan/grid.def
+	python3 tests/bump_plan_def.py 12.5 1.6 > $(BUILD)/bump_plan/sparse.def
+	python3 flow/bump_sources.py $(BUILD)/bump_plan/grid.def --sites > $(BUILD)/bump_plan/sites.txt
+	@test "$$(grep -c VDD $(BUILD)/bump_plan/sites.txt) $$(grep -c VSS $(BUILD)/bump_plan/sites.txt)" = "23 22" || (echo "bump-plan: expected 23 VDD and 22 VSS sites"; false)
+	@for bad in "grid.def --extra-site 200,35,VSS" "grid.def --extra-site 481.66,10,VSS" "sparse.def"; do \
+	  set -- $$bad; file=$$1; shift; \
+	  if python3 flow/bump_sources.py $(BUILD)/bump_plan/$$file "$$@" > /dev/null 2> $(BUILD)/bump_plan/bad.log; \
+	  then echo "bump-plan: the check passed a bad plan: $$bad"; exit 1; \
+	  else echo "bump-plan: failed as it must on $$bad: $$(head -1 $(BUILD)/bump_plan/bad.log)"; fi; \
+	done
