@@ -252,44 +252,49 @@ Power
 Bumps
 -----
 
-The block brings its supply out on M9, whose straps run north and south, 1.6
-um wide, with the straps of each rail 12.5 um apart. Each rail has 45 bumps on
-a 50 um pitch, nine columns by five rows. The two rails share rows, with the
-first row over the register files and the band of top logic, and their columns
-alternate. Each 16 um
-pad is centred between the two M9 straps of its rail nearest its grid point.
-Coordinates are measured from the die's south-west corner.
+The block takes its supply from one bump array for both rails, on a 50 um
+pitch: no two bumps, of either rail, stand closer than 50 um centre to
+centre. The sites alternate between the rails along every row and every
+column. Coordinates are measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 38 38
+   :widths: 30 70
 
-   * - Rail
-     - Bumps
-     - Pad centres, x (um)
-     - Rows, y (um)
-   * - VDD
-     - 45
-     - 25.43 + 50k, k = 0 to 8
-     - 12, 62, 112, 162, 212
-   * - VSS
-     - 45
-     - 47.83 + 50k, k = 0 to 8
-     - 12, 62, 112, 162, 212
+   * - Item
+     - Value
+   * - columns
+     - nine, x = 31.66 + 50k um, k = 0 to 8
+   * - rows
+     - five, y = 10 + 50j um, j = 0 to 4
+   * - rails
+     - VDD where k + j is even, VSS where it is odd: 23 VDD and 22 VSS sites
+   * - first site (k = 0, j = 0)
+     - (31.66, 10.00) um, VDD
+   * - alignment tolerance
+     - plus or minus 2 um in x and in y, the whole array together
+   * - pad
+     - octagonal, 16 um across its flats, with its flats facing the die's edges
+   * - pad landing
+     - a via array along every M9 strap of the pad's rail that lies wholly
+       under the pad
 
-Put the chip's bumps at these sites, because the top's drop is judged with its feed points
-there. The ground rail is sensitive to where the first row stands: with that row 1 um further
-north (13 um) its drop reaches 2.35%, over the top's 1.9% share, while at 10 um it is 1.66%
-(``runs/closure.rst``). Place the first row at 12 um or up to 2 um south of it.
+The first row stands over the six register files at the band's south edge,
+which draw the top's largest local current: its sites at x = 131.66, 231.66
+and 331.66 um are VDD and those at 181.66 and 281.66 um are VSS. The block's
+M9 straps run north and south, 1.9 um wide and 1.0 um apart, the rails
+alternating, so each rail's straps stand 5.8 um apart and a pad lands wholly
+on two or three straps of its rail wherever it falls within the tolerance.
 
-``flow/bump_sources.py`` makes those feed points. It reads the M9 straps from
-the top's final DEF, puts each rail's bumps on its grid, centres each pad on
-two straps of its rail, and prints a feed point on each of those straps at
-every micrometre from 7 um south to 7 um north of the bump's row, in the form
-that the top's sign-off configuration takes. A pad lands on its straps through
-a via array over its whole height, which these points stand for. Run on the
-final DEF of 96bded2, it gives exactly the points in that configuration, 1,332
-on VDD and 1,350 on VSS. It must be run again whenever the M9 straps move.
+``flow/bump_sources.py`` makes sign-off's feed points from this plan and the
+top's final DEF: a point at every micrometre of each strap under a pad. It
+stops with an error on a plan with two sites closer than 50 um, two
+neighbours of one rail, a pad off the die, or a pad that lands wholly on
+fewer than two straps of its rail (``make bump-plan`` shows each failure).
+The top's drop is judged with the array at its nominal site and moved 2 um to
+the north, south, east and west (``runs/signoff_release_1.1.rst``). Put the
+chip's bumps at these sites. The script must be run again whenever the M9
+straps move.
 
 Static drop
 -----------
@@ -297,7 +302,7 @@ Static drop
 The specification's limit is a static drop of at most 3% on each rail at 1.25
 times the power of a spoofed-source SYN flood. The drops of the two levels
 add, because a partition hangs below the top's grid, so the limit is shared
-as 1.25 x (1.9% + 0.5%) = 3%. Sign-off judges each share at its level on
+as 1.25 x (2.0% + 0.4%) = 3%. Sign-off judges each share at its level on
 the power of the flood workload.
 
 .. list-table::
@@ -310,12 +315,12 @@ the power of the flood workload.
      - At 1.25 times
    * - top
      - the bump feed points above
-     - 1.9%
-     - 2.375%
+     - 2.0%
+     - 2.5%
    * - partition
      - the partition's M6 supply pins
+     - 0.4%
      - 0.5%
-     - 0.625%
    * - total
      -
      - 2.4%

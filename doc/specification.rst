@@ -857,7 +857,9 @@ power of the spoofed-source flood, with every lookup missing and the sweep
 running. The drops of the two levels add, because a partition's cells hang
 below the top's grid. Static drop is proportional to current, so the limit is
 shared at the flood's own power, which is what sign-off measures from the
-workload run, as 1.25 x (1.9% + 0.5%) = 3%.
+workload run, as 1.25 x (2.0% + 0.4%) = 3%. The partition's share is the
+smaller one because its drop measured 0.29% (release 1.0) and the band's
+register files draw the top's largest local current.
 
 .. list-table::
    :header-rows: 1
@@ -868,13 +870,13 @@ workload run, as 1.25 x (1.9% + 0.5%) = 3%.
      - Share at flood power
      - At 1.25 times
    * - top, bumps to the partitions' M6 pins and the band's cells
-     - the bump sites on M9
-     - 1.9%
-     - 2.375%
+     - the bump pads on M9
+     - 2.0%
+     - 2.5%
    * - partition, M6 pins to its cells
      - the partition's M6 supply pins
+     - 0.4%
      - 0.5%
-     - 0.625%
    * - total
      -
      - 2.4%
@@ -883,35 +885,121 @@ workload run, as 1.25 x (1.9% + 0.5%) = 3%.
 Sign-off judges each share at its own level, the top with the four
 partitions as hardened blocks and the partition alone. The drop inside a
 partition is therefore not part of the top's figure, and the sum of the two
-figures, scaled by 1.25, is what the 3% limits.
+figures, scaled by 1.25, is what the 3% limits. The top's design target is
+1.8% with the bump array at its nominal site, which keeps 0.2 points of its
+share for the array's alignment tolerance, and 2.0% at each end of that
+tolerance.
 
 The macros are counted at 3.0 mW for each ``fakeram_256x128`` and 1.5 mW for
 each ``fakeregfile_128x64``, 69 mW for the 26 (estimate). At the top, sign-off
 takes each partition's power, its RAMs included, from the partition's own
 run. The logic's power comes from the workload runs of the two benches.
 
-Bumps for each rail stand on a 50 um pitch, which gives nine columns and five
-rows of them over the die. The two rails share rows, with the first row 12 um
-from the south edge, over the north half of the register files and the band's
-densest cells, and their columns alternate. Each 16 um pad is centred on the two
-M9 straps of its own rail nearest its grid point, so each VSS column stands
-22.4 um east of its VDD column instead of half a pitch. With the ground bumps
-half a pitch off in both directions, as first planned, no ground bump stood
-over the band and each covered one strap. A drop analysis of the layout of 346749f then gave
-2.91% on VSS at flood power against the top's 1.9%, and the bumps were moved
-(9bfdf82). Sign-off's own drop analysis of the layout of c8efb64 then gave
-2.47% on VDD and 4.09% on VSS with the first row at 25 um and three feed
-points on each strap, worst at the register files. With the first row at 12 um
-it gave 1.78% and 2.45%, and with each pad feeding its two straps at every
-micrometre of its height, as a pad's via array does, 1.77% and 1.69%
-(``runs/closure.rst``). Release 1.0 takes that plan, and its sign-off record
-gives the figures on its own layout.
+Currents
+--------
 
-M8 and M9 carry the top's mesh. A partition's grid has M1 and M2 rails and M5
-and M6 straps, which cross its macros and join their M4 supply pins, and its
-supply pins are on M6. The band has the same grid. The top's M7 straps run
-north and south, so they cross every partition's M6 supply pins and join them
-through M6 to M7 vias, and they join the M8 and M9 mesh above.
+At 0.7 V the top's 206.0 mW of release 1.0 is 294 mA on each rail. Each
+partition draws 33.2 mW, 47.4 mA, through its M6 supply pins. The band draws
+104.5 mA: 63 mA in the six register files, 10.5 mA each at 7.35 mW with the
+macro estimate, and 41.5 mA in its cells. The band covers a fifth of the die
+and draws over a third of the current, and each register file draws it from a
+33.6 x 8.4 um footprint, so the files set the grid.
+
+Bump array
+----------
+
+The chip's bumps stand on one 50 um array for both rails: no two bumps, of
+either rail, stand closer than 50 um centre to centre. The array's sites
+alternate between the rails along every row and every column, so each rail
+has every other site, and its nearest sites are 70.7 um apart on the
+diagonals. The array has nine columns, at x = 31.66 + 50k um, and five rows,
+at y = 10 + 50k um, from the die's south-west corner: 23 VDD sites and 22
+VSS sites, with the site of the first row and column on VDD. The columns are
+centred on the die, which puts the middle column (x = 231.66 um) on the axis
+of the six register files. The first row stands over the files (y = 1.1 to
+9.5 um), as low as a pad can stand and stay on the die with the tolerance:
+five of its sites cover the files' row, three on VDD and two on VSS, so both
+rails have pads over the files. The array's alignment tolerance is plus or
+minus 2 um in x and y.
+
+Each site carries an octagonal pad, 16 um across its flats. A pad lands on
+every M9 strap of its rail that lies wholly under it, through a via array
+along the strap, and sign-off takes that landing as a feed point at every
+micrometre of each such strap under the pad. ``flow/bump_sources.py`` derives
+those points from the routed top's M9 straps and this plan, and stops with
+an error on a plan with two sites closer than 50 um, two neighbours of one
+rail, a pad off the die, or a pad that lands wholly on fewer than two straps
+of its rail.
+
+Grid
+----
+
+The grid is sized from the top's 2.0% (14.0 mV), with the 1.8% target
+(12.6 mV) at the nominal site. The resistances are those of sign-off's drop
+model: 0.401 ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5 and 0.487 on
+M4; 6.3 ohm a cut of V8, 8.2 of V6 and V7, and 11.8 of V4 and V5. The path
+from a pad to a cell has three parts, each given a share of the 12.6 mV.
+
+*Mesh, about half.* From a pad the current spreads through M8 (east and
+west) and M9 (north and south) to the farthest point of the pad's share of
+the die, at most 50 um away on this array. M8 and M9 carry nothing but
+power, so each rail takes the widest strap that the kit's rules allow (2.0
+um; the grid draws 1.9 um) at the least spacing that they allow between long
+edges (1.0 um): straps of 1.9 um with the rails alternating, each rail's
+straps 5.8 um apart. Each layer then gives each rail 0.401 x 5.8 / 1.9 = 1.22
+ohm a square in its direction, against 3.13 for release 1.0's straps of 1.6
+um every 12.5 um. A pad's current I spreading over a cell of radius R from a
+pad of radius r0 drops about I x Rs / (2 pi) x (ln(R / r0) - 1/2); with
+13 mA, the mean current of a site, R = 40 um (5,000 um2 a site) and r0 = 8
+um, that is 2.8 mV. A first-row site also carries about 22.6 mA of the
+band's current from 100 um of the band on a half plane, which doubles the
+term, so the mesh takes about 5 to 6 mV there. A pad of 16 um lands
+wholly on two or three straps of its rail at any position, since its flats
+leave a window of 14.1 um for the strap centres against a strap pitch of 5.8
+um, so no position within the tolerance leaves it on one strap. Each crossing
+of two straps of a rail carries a V8 array of 16 x 17 cuts (0.023 ohm), and
+each M7 strap meets an M8 strap of its rail every 5.8 um through a V7 array
+of 24 x 7 cuts (0.049 ohm).
+
+*Partitions' pins, about a tenth.* The band's M7 straps, 0.544 um wide with
+each rail's straps 10.8 um apart, run north and south over the partitions and
+cross each partition's M6 supply pins, one of each rail every 4.32 um: about
+9 straps and 41 pins a rail, 369 crossings, each with a V6 array of 4 x 7
+cuts (0.29 ohm). 47.4 mA over 369 arrays is 0.13 mA and 0.04 mV an array;
+along a pin, 4.3 um at most from a strap of its rail, about 0.2 mV more.
+M7 is the top's only layer across the partitions, so it keeps release 1.0's
+straps.
+
+*Band and register files, the rest.* The band's cells keep release 1.0's
+grid: M1 and M2 rails, M5 straps 0.12 um wide and M6 straps 0.288 um wide,
+each rail every 4.32 um, and the M7 straps above; release 1.0 measured its
+cells at most 6.7 mV below the bump. Each register file has 45 M4 supply bars
+a rail, 0.096 um wide and 8.2 um long, running north and south across it. In
+release 1.0 the files' own M6 straps, one a rail every 4.32 um, crossed those
+bars twice a rail: about 90 stacks of a V4 and a V5 cut, 0.26 ohm, so 2.8 mV
+at 10.5 mA before any strap; and three M7 straps a rail joined each file, so
+its current ran up to 5 um along 0.288 um of M6 (1.3 ohm a micrometre).
+Sign-off put the worst VDD instance of release 1.0 at a register file,
+5.7 mV below the band's worst cell. The files' M6 straps now stand one a rail
+every 1.44 um, five or six a rail over each file, about 250 stacks (0.09 ohm,
+1.0 mV), and M7 straps of their own, 0.544 um wide with each rail's straps
+2.7 um apart over each file, twelve a rail, take the current from M8 straight
+down. Over a file M6 and M7 then carry power on a little over half their
+tracks; the files' signal pins face north into the band, and the band's
+east-west nets pass north of the files, so neither layer is needed there
+for signals.
+
+A drop trial (``flow/grid_trial.tcl``, ``runs/grid_trials.rst``) lays each
+candidate grid on the placed top of release 1.0 and solves both rails with
+these feed points. It read release 1.0's own grid and bumps at 3.06% on VDD
+against sign-off's 1.77% on the routed layout, so it reads high, most of all
+at the register files. On the array above, release 1.0's grid with the dense
+mesh alone read 3.30% and 2.43%; the dense mesh with the files' straps read
+1.48% and 1.42%, and no more than 1.54% with the array moved 2 um in any of
+the four directions. Doubling the band's M7 straps as well gained only 0.06
+points and would have taken another eighth of M7's tracks over the
+partitions, so the grid keeps release 1.0's M7 pitch. Sign-off's drop on the
+routed top is the verdict; its figures are in the release record.
 
 
 Budgets
@@ -954,7 +1042,7 @@ Every figure in this table is derived or planned, unless it names a run.
      - 0.096 um, about 37 um per group (layout of c8efb64)
      - at most 0.57 um to fit
    * - static IR drop at flood power
-     - 1.9% top, 0.5% partition
+     - 2.0% top, 0.4% partition
      - 2.4% together
    * - SLVT share
      - set by synthesis
