@@ -133,3 +133,30 @@ grid-trial: $(BUILD)/syg_top/9_cts.odb
 	    printf 'grid-trial: %s %s %s %s\n' $(TRIAL) $$name $$net "$$(grep 'Percentage drop' $(TRIAL_DIR)/$$name/$$net.log | awk '{print $$(NF-1) "%"}')"; \
 	  done; \
 	done
+
+# Drop of the top with the bump array moved to each end of its tolerance
+# The committed feed points must be those that flow/bump_sources.py derives from the final DEF; each
+# shifted run then judges the same layout with a copy of the configuration whose feed points are moved
+# 2 um (make -j4 ir-shifts). BUMP_DEF names another DEF for the check alone.
+IR_SHIFTS := north:0:2 south:0:-2 east:2:0 west:-2:0
+IR_SHIFT_DIR = $(BUILD)/ir_shift
+BUMP_DEF ?= $(BUILD)/syg_top/final.def
+.PHONY: ir-shifts bump-sources-check
+bump-sources-check: $(BUMP_DEF)
+	@mkdir -p $(IR_SHIFT_DIR)
+	python3 flow/bump_sources.py $(BUMP_DEF) > $(IR_SHIFT_DIR)/nominal.sources
+	@grep '^sources\.' signoff/syg_top.toml | diff -q - $(IR_SHIFT_DIR)/nominal.sources > /dev/null \
+	  || (echo "bump-sources-check: the feed points in signoff/syg_top.toml are not those of the final DEF"; false)
+	@echo "bump-sources-check: the configuration's feed points are those of the final DEF"
+
+define ir_shift
+ir-shifts: ir-shift-$(word 1,$(subst :, ,$(1)))
+.PHONY: ir-shift-$(word 1,$(subst :, ,$(1)))
+ir-shift-$(word 1,$(subst :, ,$(1))): bump-sources-check
+	$(SIGNOFF_BUILD_CHECK)
+	python3 flow/bump_sources.py $(BUILD)/syg_top/final.def --shift-x $(word 2,$(subst :, ,$(1))) --shift-y $(word 3,$(subst :, ,$(1))) > $(IR_SHIFT_DIR)/$(word 1,$(subst :, ,$(1))).sources
+	python3 flow/ir_shift_config.py signoff/syg_top.toml $(IR_SHIFT_DIR)/$(word 1,$(subst :, ,$(1))).sources > $(IR_SHIFT_DIR)/syg_top_$(word 1,$(subst :, ,$(1))).toml
+	$$(SIGNOFF) run $(IR_SHIFT_DIR)/syg_top_$(word 1,$(subst :, ,$(1))).toml --only power,ir -j 2 --out $(SIGNOFF_RUNS)/syg_top.ir.$(word 1,$(subst :, ,$(1))) > $(IR_SHIFT_DIR)/$(word 1,$(subst :, ,$(1))).log 2>&1; \
+	  status=$$$$?; tail -3 $(IR_SHIFT_DIR)/$(word 1,$(subst :, ,$(1))).log; exit $$$$status
+endef
+$(foreach shift,$(IR_SHIFTS),$(eval $(call ir_shift,$(shift))))
