@@ -28,10 +28,15 @@ if {$level eq "syg_bank"} {
 }
 # Keep the straps off the register files' pin edge
 # A strap across the edge shadows the pins under it, which can then be entered only by M4 jogs that
-# collide with their neighbours. The blockage lives only while the grid is built.
+# collide with their neighbours. The same holds for the files' own M6 straps: with one every 1.44 um a
+# rail, a VDD strap stood 0.108 um south of the pins, inside the wide-metal spacing of a via from a pin
+# up to M6, and left two M4 min-area knots at the pins that rerouting did not open. No strap of M6 or
+# M7 is built within pin_edge_keepout of the edge. The blockages live only while the grid is built.
 set edge_blockages {}
 if {$level eq "syg_top"} {
     set m5 [[[ord::get_db] getTech] findLayer M5]
+    set m6 [[[ord::get_db] getTech] findLayer M6]
+    set m7 [[[ord::get_db] getTech] findLayer M7]
     set dbu [[ord::get_db_block] getDefUnits]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $register_file_master} {
@@ -39,6 +44,10 @@ if {$level eq "syg_top"} {
         }
         set box [$inst getBBox]
         lappend edge_blockages [odb::dbObstruction_create [ord::get_db_block] $m5 [$box xMin] [expr {[$box yMax] - $dbu}] [$box xMax] [expr {[$box yMax] + $dbu}]]
+        # Nor a strap of the files' own on M6 or M7 within reach of the pins
+        foreach layer [list $m6 $m7] {
+            lappend edge_blockages [odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [expr {[$box yMax] - round($pin_edge_keepout * $dbu)}] [$box xMax] [$box yMax]]
+        }
     }
 }
 pdngen

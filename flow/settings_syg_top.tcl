@@ -50,5 +50,7 @@ array set grid_m5 {width 0.12 spacing 0.072 pitch 4.32}
 array set grid_m6 {width 0.288 spacing 0.096 pitch 4.32}
 array set grid_m7 {width 0.544 spacing 0.192 pitch 10.8}
 array set grid_mesh {width 1.9 spacing 1.0 pitch 5.8 offset 1.0}
+# No M6 or M7 strap of the files' own within this distance of their pin edge (um)
+set pin_edge_keepout 0.5
 array set grid_file_m6 {width 0.288 spacing 0.096 pitch 1.44 offset 0.5}
 array set grid_file_m7 {width 0.544 spacing 0.192 pitch 2.7 offset 0.5}
