@@ -583,16 +583,21 @@ sign-off's survivor numbers in release 1.0's ``mutants`` reports.
      - Shown by
    * - partition 17
      - ``!ahead_cleared[way]`` stuck at 1, ``syg_bank_choose.sv`` line 53
-     - Not killed by sign-off. Bench run ``lifetime_raise``: the lifetime is lowered before a
+     - Bench run ``lifetime_raise``: the lifetime is lowered before a
        sweep visit carried by a lookup stream and raised again at offsets
-       -7 to 7 cycles; a visit that empties the only way must leave every
-       later lookup of that entry missing. It kills the mutation in all 16
-       ways (``tests/bank_mutant_kill.sh``), but sign-off's mutant 17 is the
-       mutation of way 15 alone (its ``mutated.v``), which the run passes:
-       it plants one way a bucket. Open: the run must fill a bucket so that
-       way 15 is the one the visit empties.
-     - ``make -f tb/bank.mk bank-mutants`` (all ways); sign-off
-       ``mutants`` of c95570c still lists survivor 17
+       -7 to 7 cycles; a visit that empties the trial way must leave every
+       later lookup of that entry missing. Sign-off's mutant 17 is the
+       mutation of way 15 alone (its ``mutated.v``). The run therefore fills
+       every odd trial's bucket: 15 fillers take ways 0 to 14 and are
+       refreshed after the plant, and the trial entry takes way 15, so that
+       way 15 is the way the visit empties with a lookup of it directly
+       behind. The run fails when no visit empties way 15 of a full bucket
+       (seen failing with the fillers taken out), and 13 of its 45 visits
+       empty way 15. Release 1.0's run planted one way a bucket and killed
+       the mutation only in all 16 ways.
+     - Sign-off ``mutants`` (``make signoff-bench-bank``): survivor 17
+       caught by ``test=lifetime_raise``; ``make -f tb/bank.mk
+       bank-mutants`` (all ways)
    * - partition 11
      - March C- all-ones compare of age macro bit 79 stuck at 1
      - Bench run ``bist`` with ``+broken_macro=4``: a stuck-cell model of
