@@ -981,8 +981,8 @@ at 10.5 mA before any strap; and three M7 straps a rail joined each file, so
 its current ran up to 5 um along 0.288 um of M6 (1.3 ohm a micrometre).
 Sign-off put the worst VDD instance of release 1.0 at a register file,
 5.7 mV below the band's worst cell. The files' M6 straps now stand one a rail
-every 1.44 um, five or six a rail over each file, about 250 stacks (0.09 ohm,
-1.0 mV), and M7 straps of their own, 0.544 um wide with each rail's straps
+every 1.44 um, five a rail over each file and kept 0.5 um off the files'
+north pin edge, 225 stacks a rail (0.10 ohm, 1.1 mV), and M7 straps of their own, 0.544 um wide with each rail's straps
 2.7 um apart over each file, twelve a rail, take the current from M8 straight
 down. Over a file M6 and M7 then carry power on a little over half their
 tracks; the files' signal pins face north into the band, and the band's

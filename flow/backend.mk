@@ -160,3 +160,14 @@ ir-shift-$(word 1,$(subst :, ,$(1))): bump-sources-check
 	  status=$$$$?; tail -3 $(IR_SHIFT_DIR)/$(word 1,$(subst :, ,$(1))).log; exit $$$$status
 endef
 $(foreach shift,$(IR_SHIFTS),$(eval $(call ir_shift,$(shift))))
+
+# Worst slack of each port group in every mode at SS and FF, from a level's final layout
+# Each corner is timed in a session of its own: make port-slack-syg_top, make port-slack-syg_bank.
+.PHONY: port-slack-syg_bank port-slack-syg_top
+port-slack-syg_bank port-slack-syg_top: port-slack-%:
+	rm -f $(BUILD)/$*/port_slack.txt $(BUILD)/$*/port_slack_ss.txt $(BUILD)/$*/port_slack_ff.txt
+	for corner in ss ff; do \
+	  $(call BACKEND_ENV,$*) FLOW_CORNER=$$corner $(PNR_RUN) tests/port_slack.tcl > $(BUILD)/$*/port_slack_$$corner.log 2>&1 || (tail -20 $(BUILD)/$*/port_slack_$$corner.log; exit 1) || exit 1; \
+	done
+	cat $(BUILD)/$*/port_slack_ss.txt $(BUILD)/$*/port_slack_ff.txt > $(BUILD)/$*/port_slack.txt
+	cat $(BUILD)/$*/port_slack.txt
