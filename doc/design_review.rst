@@ -538,7 +538,9 @@ The figures in the last column come from the runs of release 1.1
      - The specification and the integration notes fix the first row at y
        = 10 um and the first column at x = 31.66 um, with a tolerance of 2
        um in each direction, and the drop is judged at both ends of it.
-     - ``make -j4 ir-shifts``: not yet run on the routed top of c95570c
+     - ``make -j4 ir-shifts`` on release 1.1 (8a0d313): VDD at most
+       1.276% and VSS at most 1.447% with the array 2 um east; every
+       moved position within 2.0% (``runs/signoff_release_1.1.rst``)
    * - 16
      - With the rails alternating along a row, each rail has a pad over
        the band only every 100 um, and the drop of release 1.0's grid on
@@ -550,7 +552,7 @@ The figures in the last column come from the runs of release 1.1
        and M7 straps every 2.7 um a rail (specification, "Grid"). The grid
        trial read 3.30% and 2.43% for release 1.0's grid on the array and
        1.48% and 1.42% for this one.
-     - top sign-off ``ir`` of c95570c (1.18% VDD, 1.39% VSS); partition
+     - top sign-off ``ir`` of release 1.1 (1.18% VDD, 1.39% VSS); partition
        sign-off ``ir`` (0.29% VDD)
    * - 17
      - A pad on a fixed array can no longer be moved onto two straps of its
@@ -562,6 +564,7 @@ The figures in the last column come from the runs of release 1.1
        wholly on two or three straps anywhere within the tolerance;
        ``flow/bump_sources.py`` stops on a pad with fewer than two.
      - ``make bump-plan`` (``sparse.def`` fails); ``make -j4 ir-shifts``
+       on release 1.1, each moved position within 2.0%
 
 
 Surviving mutants of release 1.0
@@ -629,7 +632,7 @@ sign-off's survivor numbers in release 1.0's ``mutants`` reports.
      - Bench run ``sweep``: the sweep's bucket order and spacing in banks
        2 and 3 through ``CNT_EXPIRE``, and a one-source flood of each bank
        with a stamp refresh every 18 cycles at one lookup per cycle.
-     - sign-off ``mutants`` of c95570c: 27 of 30 and 20 of 20 caught
+     - sign-off ``mutants`` of release 1.1: 27 of 30 and 20 of 20 caught
    * - top 27
      - ``hold_count[3]`` inverted, ``syg_reset_sync.sv`` line 58
      - Written cycle argument: the inverted bit makes the count run 0, 9,

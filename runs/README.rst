@@ -54,6 +54,9 @@ Run                 Commit         Level     Stage                WNS (ps)      
 `closure`_          96bded2        syg_top   sign-off [19]_       0 [15]_       0             +9.8          0.0999        0                  n/a           47,029        79,971
 `release_1.0`_      0e6e65f        syg_bank  sign-off [20]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
 `release_1.0`_      0e6e65f        syg_top   sign-off [20]_       0 [15]_       0             +9.8          0.0999        0                  0             47,029        79,971
+`grid_trials`_      9833cc5        syg_top   drop trial [21]_     n/a           n/a           n/a           n/a           0                  n/a           n/a           n/a
+`release_1.1`_      8a0d313        syg_bank  sign-off [22]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
+`release_1.1`_      8a0d313        syg_top   sign-off [22]_       0 [15]_       0             +12.9         0.0997        0 [23]_            0             49,809        80,285
 ==================  =============  ========  ===================  ============  ============  ============  ============  =================  ============  ============  ============
 
 The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in
@@ -98,6 +101,13 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
    that of release 1.0.
 .. [20] SIGNOFF PASS at both levels in ``make signoff`` from a clean checkout. Area is the flow's
    final cell and macro area.
+.. [21] Candidate grids laid on the placed top of release 1.0 and solved for drop at the nominal
+   bump site and moved 2 um each way; the record gives each grid's worst instance per rail and its
+   global-route resources. The figures come from an earlier machine's logs.
+.. [22] SIGNOFF PASS at both levels in ``make signoff`` from a clean checkout, and in ``--release``
+   (the top's as recorded in the run). Area is the flow's final cell and macro area.
+.. [23] The global router's last pass left 19 tracks of overflow on 19 gcell edges and no edge
+   short of tracks (``build/syg_top/11_route.log``).
 
 .. _bank_first: bank_first.rst
 .. _top_band: top_band.rst
@@ -118,3 +128,5 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. _top_bench: bench_backpressure_resets.rst
 .. _closure: closure.rst
 .. _release_1.0: signoff_release_1.0.rst
+.. _grid_trials: grid_trials.rst
+.. _release_1.1: signoff_release_1.1.rst

@@ -137,6 +137,9 @@ figure within 2% of ``runs/signoff.csv``::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+Release 1.1 (``runs/signoff_release_1.1.rst``) replaces this unfinished top release run: the top of
+release 1.1 has a release verdict of its own, and release 1.0's top has none.
+
 The top's release run had not ended when this record was written, 83 minutes after it started. Every
 check that had ended passed: lock, size, structure, design, LVS, grid, placement, crossings,
 equivalence, rtl, bench, macros, coverage, parasitics, electrical, slack (84 of 84), corners, power,
