@@ -42,6 +42,9 @@ include tools/tools.mk
 # Floorplan and density pictures
 -include flow/pictures.mk
 
+# Release 1.2's functional ECO on the routed top
+-include eco/rst_prev/eco.mk
+
 # Sign-off runs
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff-runs

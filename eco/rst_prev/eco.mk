@@ -1,0 +1,41 @@
+# Release 1.2's functional ECO on release 1.1's routed top: CNT_RST_PREV and ID 0x5359_4702
+#
+# The patches in eco/rst_prev/ apply to copies of rtl/ and tb/ under the build folder, never to the
+# committed sources, so that make still rebuilds release 1.1 unchanged. The RTL copy and the bench
+# copy are made apart, so that a change to the bench leaves the patched RTL and its netlist alone.
+
+ECO_DIR := eco/rst_prev
+ECO_BUILD := $(BUILD)/eco_rst_prev
+ECO_RTL_PATCHES := $(ECO_DIR)/rtl.patch
+ECO_BENCH_PATCHES := $(wildcard $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch)
+ECO_RTL_ORIGINALS := $(sort $(wildcard rtl/*/*.sv))
+ECO_BENCH_ORIGINALS := $(sort $(wildcard tb/*.sv tb/models/*.sv tb/models/cells/*.sv))
+
+.PHONY: eco-src eco-rtl eco-bench-src
+
+# Patched copy of a tree, redone when a patch or a source changes
+# $(1) name of the copy, $(2) folder copied, $(3) patches, $(4) sources
+define eco_copy
+$(ECO_BUILD)/$(1).stamp: FORCE
+	@$(STAMP) $$@ $(3) $(4)
+
+$(ECO_BUILD)/$(1)/.patched: $(ECO_BUILD)/$(1).stamp
+	rm -rf $(ECO_BUILD)/$(1)
+	mkdir -p $(ECO_BUILD)/$(1)
+	cp -r $(2) $(ECO_BUILD)/$(1)/
+	for patch in $(3); do \
+	  patch -d $(ECO_BUILD)/$(1) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; \
+	done
+	touch $$@
+endef
+$(eval $(call eco_copy,design,rtl,$(ECO_RTL_PATCHES),$(ECO_RTL_ORIGINALS)))
+$(eval $(call eco_copy,bench,tb,$(ECO_BENCH_PATCHES),$(ECO_BENCH_ORIGINALS)))
+
+eco-rtl: $(ECO_BUILD)/design/.patched
+eco-bench-src: $(ECO_BUILD)/bench/.patched
+eco-src: eco-rtl eco-bench-src
+
+# Further parts of the ECO, each beside its own files
+-include $(ECO_DIR)/bench.mk
+-include $(ECO_DIR)/layout.mk
+-include $(ECO_DIR)/downstream.mk
