@@ -1,0 +1,57 @@
+# Troon-SYG top after the rst_prev ECO: faults planted in the own checks
+
+# Floorplan, pin and scan check of the final layout
+# The scan inputs of chains 1 and 9 change places, so each stands over the other's partition.
+[[fault]]
+name = "swapped_scan_pins"
+build = "make -f tests/faults/plant_rst_prev.mk swap-scan-pins-rst-prev"
+command = "make -o build/syg_top_rst_prev/12_final.odb eco-check-floorplan"
+says = "check: FAIL pin_sides"
+release = true
+needs = ["build/syg_top_rst_prev/12_final.odb"]
+
+# Scan shift through all 32 chains
+# The ECO's netlist feeds the flop after position 10 of top segment 20 from that flop's own scan input.
+[[fault]]
+name = "dropped_scan_flop"
+build = "tclsh tests/faults/drop_scan_flop.tcl build/syg_top_rst_prev/final.v build/syg_top_rst_prev/scan_chains.txt 20 10"
+command = "make eco-scan-shift-top"
+says = ": FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top_rst_prev/final.v", "build/syg_top_rst_prev/scan_chains.txt"]
+
+# March C- through the TAP on the ECO's netlist
+[[fault]]
+patch = "tests/faults/regfile_stuck_bit.patch"
+command = "make eco-mbist-tap-top"
+says = "expected 00000000000000000000000000: FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top_rst_prev/final.v"]
+
+# Four-state reset check
+# Both flops of the AXI reset synchronizer have their reset pins tied high, so the AXI logic never resets.
+[[fault]]
+name = "axi_reset_sync_tied_off"
+build = "tclsh tests/faults/tie_pin.tcl build/syg_top_rst_prev/final.v RESETN \"1'b1\" 'u_axi_reset.stage1_n$_DFF_PN0_' 'u_axi_reset.stage2_n$_DFF_PN0_'"
+command = "make eco-xcheck-top"
+says = "samples unknown: FAIL"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_top_rst_prev/final.v"]
+
+# Flat timing across the hierarchy
+# The functional constraints take 300 ps more setup uncertainty. The sign-off runs' own folders are not
+# copied with the project, so the check reads the layout builds and their one extraction.
+[[fault]]
+name = "tight_clock"
+build = "cat tests/cases/flat_tight_clock.sdc >> constraints/syg_top_func.sdc"
+command = "make eco-flat-timing DOWNSTREAM_FLAT_TOP=build/syg_top_rst_prev DOWNSTREAM_FLAT_BANK=build/syg_bank FLAT_MODES=func FLAT_CORNERS=SS"
+says = "flat: FAIL setup"
+release = true
+needs = ["build/syg_bank/final.v", "build/syg_bank/final.spef", "build/syg_top_rst_prev/final.v", "build/syg_top_rst_prev/final.spef"]
+
+# Top testbench
+# The patched design's CNT_RST_PREV counts every valid RST, whichever epoch it echoes.
+[[fault]]
+name = "rst_prev_counts_every_valid"
+patch = "tests/faults/rst_prev_counts_every_valid.patch"
+fails = "bench:run/test=rst_prev"
