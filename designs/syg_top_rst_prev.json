@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=one_source",
       "+test=latency",
-      "+test=cookie",
+      "+test=cookie +then=rst_prev",
       "+test=enable",
       "+test=victim",
       "+test=age_wrap",
@@ -76,8 +76,7 @@
       "+test=registers",
       "+test=tap",
       "+test=resets",
-      "+test=sweep",
-      "+test=rst_prev"
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -565,8 +565,8 @@ core clock and is reset by ``rst_n`` alone.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5359_4701
-     - design identifier and version
+     - 0x5359_4702
+     - design identifier and version, see the table below
    * - 0x04
      - ``CTRL``
      - RW
@@ -676,6 +676,12 @@ core clock and is reset by ``rst_n`` alone.
      - RO
      - 0
      - ways emptied by the sweep, all banks
+   * - 0x64
+     - ``CNT_RST_PREV``
+     - RO
+     - 0
+     - verdicts ``DROP_RST`` whose RST echoes the epoch before the one that
+       the descriptor sampled
 
 Unused register bits read as 0. ``STATUS`` has no value of its own, and right
 after ``rst_n`` it shows ``CLEARING`` while the banks empty their ways.
@@ -690,7 +696,34 @@ Counters are 32 bits wide and wrap. ``CNT_EVICT`` and ``CNT_EXPIRE`` add the
 events of all four banks in the same cycle. A verdict counter counts its
 descriptor no earlier than the verdict is decided and no later than its
 transfer on ``out_*``. When no descriptor is in the guard, ``CNT_IN`` equals
-``CNT_OUT``, and ``CNT_OUT`` equals the sum of the five verdict counters.
+``CNT_OUT``, and ``CNT_OUT`` equals the sum of ``CNT_LISTED``,
+``CNT_SYNACK``, ``CNT_RST_VALID``, ``CNT_RST_INVALID`` and ``CNT_PASS``.
+
+``CNT_RST_PREV`` counts a ``DROP_RST`` verdict when the epoch that the RST
+echoes (``seq[31:26]``) equals the sampled epoch minus 1 (mod 64). The sampled
+epoch is the one that the descriptor took on entering the cookie pipeline, as
+in section Cookie. The counter follows the window rule above, and it counts
+only descriptors that ``CNT_RST_VALID`` also counts, so it is not part of the
+sum. You can use the counter to decide when a second rotation is safe,
+because it shows how many clients still answer with a cookie of the previous
+epoch.
+
+The register map differs between design versions only in ``ID`` and
+``CNT_RST_PREV``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Design
+     - ``ID``
+     - Offset 0x64
+   * - release 1.1
+     - 0x5359_4701
+     - unlisted, reads 0
+   * - release 1.2 (the rst_prev ECO)
+     - 0x5359_4702
+     - ``CNT_RST_PREV``
 
 
 Register access
@@ -1033,7 +1066,8 @@ resource, or says that the order between them is free.
    * - key rotation (``EPOCH`` = epoch + 1) with RSTs of the previous epoch
        in flight
      - An RST of the outgoing current epoch is valid whether it entered the
-       pipeline before or after the write. An RST of the epoch before that is
+       pipeline before or after the write, and ``CNT_RST_PREV`` counts it only
+       if it entered after the write. An RST of the epoch before that is
        valid only if it entered before the write, and gets ``FWD_RST``
        otherwise.
    * - an AXI write and read arriving together
