@@ -15,11 +15,12 @@ synth = "build/syg_top_rst_prev/synth.v"
 def = "build/syg_top_rst_prev/final.def"
 gds = "build/syg_top_rst_prev/final.gds"
 
-# Release 1.1's routed top as make rebuilds it
+# Release 1.1's routed top as make rebuilds it, read as DEF, because sign-off reads an older database
+# schema than the layout tool writes
 [frozen]
-start = "build/syg_top/12_final.odb"
+start = "build/syg_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = ["u_regs.counter[9][*]$_DFF_P_", "u_regs.event_q[7]$_DFF_P_", "u_synack.count_rst_prev$_DFF_P_", "u_synack.previous[*]$_DFF_P_", "u_synack.verdict_previous$_DFF_P_", "_41064_", "_41141_", "_41146_", "_41153_", "_41154_", "_41156_", "_41160_", "_41161_", "_41163_", "_41164_", "_41166_", "_41169_", "_41170_", "_41171_", "_41178_", "_41181_", "_41186_", "_41192_", "_41195_", "_41197_", "_41200_", "_41201_", "_41202_", "_41204_", "_41205_", "_41206_", "_41207_", "_41208_", "_41209_", "_41210_", "_41211_", "_41212_", "_41213_", "_41214_", "_41215_", "_41216_", "_41217_", "_41218_", "_41219_", "_41220_", "_41221_", "_41222_", "_41223_", "_41224_", "_41225_", "_41226_", "_41227_", "_41229_", "_41230_", "_41231_", "_41232_", "_41234_", "_41235_", "_41236_", "_41237_", "_41238_", "_41239_", "_41240_", "_41241_", "_41243_", "_41244_", "_41245_", "_41246_", "_41247_", "_41248_", "_41250_", "_41251_", "_41252_", "_41253_", "_41254_", "_41255_", "_41256_", "_41257_", "_41258_", "_41259_", "_41260_", "_41261_", "_41262_", "_41263_", "_41264_", "_41265_", "_41266_", "_41267_", "_41268_", "_41269_", "_41270_", "_41271_", "_41272_", "_41273_", "_41274_", "_41275_", "_41276_", "_41277_", "_41278_", "_41279_", "_41280_", "_41281_", "_41282_", "_41283_", "_41284_", "_41285_", "_41286_", "_41287_", "_41288_", "_41289_", "_41290_", "_41291_", "_41292_", "_41293_", "_41294_", "_41295_", "_41296_", "_41297_", "_41298_", "_41299_", "_41300_", "_41301_", "_41302_", "_41303_", "_41304_", "_41305_", "_41306_", "_41307_", "_41308_", "_41309_", "_41310_", "_41311_", "_41312_", "_41313_", "_41314_", "_41315_", "_41316_", "_41317_", "_41318_", "_41319_", "_41320_", "_41321_", "_41322_", "_41323_", "_41324_", "_41325_", "_41326_", "_41327_", "_41328_", "_41329_", "_41330_", "_41331_", "_41332_", "_41333_", "_41334_", "_41335_", "_41336_", "_41337_", "_41338_", "_41339_", "_41340_", "_41341_", "_41342_", "_41343_", "_41344_", "_41345_", "_41346_", "_41347_", "_41348_", "_41349_", "_41350_", "_41351_", "_41352_", "_41353_", "_41354_", "_41355_", "_41356_", "_41357_", "_41358_", "_41359_", "_41360_", "_41361_", "_41362_", "_41363_", "_41364_", "_41365_", "_41366_", "_41367_", "_41368_", "_41369_", "_41370_", "_41371_", "_41372_", "_41373_", "_41374_", "_41375_", "_41376_", "_41377_", "_41378_", "_41379_", "_41380_", "_41381_", "_41382_", "_41383_", "_41384_", "_41385_", "_41386_", "_41387_", "_41388_", "_41389_", "_41390_", "_41391_", "_41392_", "_41393_", "_41394_", "_41395_", "_41396_", "_41397_", "_41398_", "_41399_", "_41400_", "_41401_", "_41402_", "_41403_", "_41404_", "_41405_", "_41406_", "_41407_", "_41408_", "_41409_", "_41410_", "_41411_", "_41412_", "_41413_", "_41414_", "_41415_", "_41416_", "_41417_", "_41418_", "_41419_", "_41420_", "_42391_", "_42413_", "load_slew9945", "load_slew9953", "load_slew9954", "load_slew9955", "rebuffer1032", "rebuffer1054", "rebuffer1131", "rebuffer1140", "rebuffer1196", "rebuffer1197", "rebuffer1200", "rebuffer1202", "rebuffer1204", "rebuffer1205", "rebuffer1207", "rebuffer1898", "rebuffer2466", "rebuffer2473", "rebuffer2614", "rebuffer2615", "rebuffer2616", "rebuffer2646", "rebuffer2647", "rebuffer2648", "rebuffer2782", "rebuffer2783", "rebuffer2784", "rebuffer2786", "rebuffer2787", "rebuffer2788", "rebuffer2954", "rebuffer2961", "rebuffer3381", "rebuffer3447", "rebuffer3458", "rebuffer3484", "rebuffer3485"]
 reason = "the ECO removes the gates of the changed registers' old fan-in cones and adds the new scan flops and their clock leaf buffers"
 
 # ECO goals, from the estimate derived before the first layout run (runs/eco_rst_prev.rst, "Estimate"),
