@@ -54,4 +54,4 @@ needs = ["build/syg_bank/final.v", "build/syg_bank/final.spef", "build/syg_top_r
 [[fault]]
 name = "rst_prev_counts_every_valid"
 patch = "tests/faults/rst_prev_counts_every_valid.patch"
-fails = "bench:run/test=rst_prev"
+fails = "bench"
