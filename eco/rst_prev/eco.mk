@@ -39,3 +39,12 @@ eco-src: eco-rtl eco-bench-src
 -include $(ECO_DIR)/bench.mk
 -include $(ECO_DIR)/layout.mk
 -include $(ECO_DIR)/downstream.mk
+
+# Sign-off of the ECO's layout, and of its RTL and bench alone
+.PHONY: signoff-eco signoff-bench-eco
+signoff-eco: eco-src backend-eco
+	$(SIGNOFF_BUILD_CHECK)
+	$(SIGNOFF) run signoff/syg_top_rst_prev.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUNS)/syg_top_rst_prev
+
+signoff-bench-eco: eco-src
+	$(SIGNOFF) run signoff/syg_top_rst_prev.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_top_rst_prev.bench
