@@ -384,6 +384,17 @@ Use a fresh key at every rotation, because the epoch number wraps after 64
 rotations. Never write ``EPOCH`` without staging both key words first, since
 that unloads the current slot and stops traffic.
 
+With release 1.2 you can judge when the next rotation is safe from
+``CNT_RST_PREV``, which counts the valid RSTs that echo the previous epoch.
+Read it at a fixed interval after a rotation, and rotate again once it has
+stopped rising or once your longest handshake time has passed. Each replayed
+RST counts again, so a client that repeats its RST keeps the counter rising,
+and you should therefore bound the wait. At one RST a cycle the counter wraps
+in about 4 s, so read it well within that. It counts an RST when the verdict
+is taken at egress and shows it three cycles later, and the two counters
+cannot be read together. Read ``CNT_RST_PREV`` before ``CNT_RST_VALID`` if
+your software relies on the first being the smaller.
+
 To change the Toeplitz key, clear ``ENABLE``, read ``CNT_IN``, and wait until
 ``CNT_OUT`` equals it, so that no descriptor is left in the guard. Then write
 the three key words and set ``ENABLE`` again. Every source must authenticate
@@ -403,6 +414,35 @@ their own policy to that traffic.
 The guard leaves the opaque metadata unchanged, also in a SYN-ACK. For a
 ``REPLY_SYNACK`` the egress pipeline must therefore swap the link-layer
 addresses and send the frame back out of the port that it came from.
+
+
+Design versions
+===============
+
+Release 1.2 is release 1.1 with one functional ECO on the routed top. Read
+``ID`` to tell them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Design
+     - ``ID``
+     - Changes
+   * - release 1.1
+     - 0x5359_4701
+     - the released design
+   * - release 1.2
+     - 0x5359_4702
+     - ``CNT_RST_PREV`` at 0x64, which reads 0 in release 1.1
+
+The ECO leaves alone the ports, the pins, the outline and the LEF abstract,
+the partitions and their views, the power grid and the bump array, and the
+clock tree. The top's netlist, GDS, parasitics and Liberty views are new, and
+so is the chain order file, because the 42 new flops are stitched into the
+chains nearest them. Generate the production patterns of release 1.2 from its
+own chain order file. The TAP's IDCODE is unchanged (32'h1535_9001), so a
+tester cannot tell the two releases apart through the TAP.
 
 
 Production test

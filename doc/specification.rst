@@ -1002,6 +1002,43 @@ partitions, so the grid keeps release 1.0's M7 pitch. Sign-off's drop on the
 routed top is the verdict; its figures are in the release record.
 
 
+Release 1.2 ECO
+===============
+
+Release 1.2 adds ``CNT_RST_PREV`` (offset 0x64) and reads ``ID`` as
+0x5359_4702. The counter shows software how many valid RSTs still echo the
+previous epoch, so that it can judge when a second rotation is safe. The
+change is made as an ECO on release 1.1's routed top, and the partitions, the
+floorplan, the pins, the power grid, the clock tree and the placement of every
+unchanged cell stay as released.
+
+In ``syg_synack``, one bit beside the check pipeline records whether the
+echoed epoch equals the sampled epoch minus 1 (mod 64). It is taken in the
+same stage as the validity check, from the same sampled epoch, so the count
+and the verdict always agree. The bit is carried through the cookie stages to
+the verdict stage and qualifies the ``DROP_RST`` count there. ``syg_regs``
+adds the tenth counter behind its event register. The change adds 42 flops:
+``counter[9]`` (32), ``event_q[7]``, ``count_rst_prev``, ``previous[8:2]``
+(7) and ``verdict_previous``. The read multiplexer behind
+``acknowledge_rdata`` takes the new counter and the new ``ID``.
+
+The ECO is derived without hand lists. The two synthesized netlists, release
+1.1's and the patched RTL's, are compared register by register, and the
+registers that are new or whose fan-in differs have their new cones copied
+into the routed database. Register names match between the netlists and the
+layout, and gate and net names do not. The gates of the old cones that nothing
+reads afterwards are removed. The new flops are scan flops, stitched into the
+top segment nearest them and clocked from the nearest existing leaf buffer of
+their own clock: the gated stage clock of ``syg_synack`` for ``previous`` and
+``verdict_previous``, and the core clock for the rest. Every unchanged cell is
+locked while the new cells are placed, and only the nets whose pins changed
+are routed again.
+
+The TAP's IDCODE is not changed. Its version field stays 4'h1, so the two
+releases can be told apart only through ``ID``, and the production test
+program of release 1.2 must be generated from its own chain order file.
+
+
 Budgets
 =======
 
