@@ -5,7 +5,7 @@
 [[fault]]
 name = "swapped_scan_pins"
 build = "make -f tests/faults/plant_rst_prev.mk swap-scan-pins-rst-prev"
-command = "make -o build/syg_top_rst_prev/12_final.odb eco-check-floorplan"
+command = "make eco-check-floorplan"
 says = "check: FAIL pin_sides"
 release = true
 needs = ["build/syg_top_rst_prev/12_final.odb"]

@@ -38,7 +38,8 @@ eco-downstream:
 # ahead of the repair buffers.
 DOWNSTREAM_CHAIN_VIEW := $(DOWNSTREAM_OUT)/chain_view.odb
 
-eco-check-floorplan: $(DOWNSTREAM_DB)
+eco-check-floorplan:
+	@test -s $(DOWNSTREAM_DB) || { echo "check: cannot run: $(DOWNSTREAM_DB) is missing"; exit 1; }
 	@mkdir -p $(DOWNSTREAM_OUT)
 	FLOW_LEVEL=syg_top CHAIN_COUNT=32 CHAIN_SOURCE_DB=$(DOWNSTREAM_DB) CHAIN_VIEW_DB=$(DOWNSTREAM_CHAIN_VIEW) \
 	  $(PNR_RUN) eco/rst_prev/chain_view.tcl
@@ -82,6 +83,8 @@ eco-flat-timing:
 	  FLAT_OUT=$(DOWNSTREAM_OUT)/flat_timing
 
 # Hand-off views of the top after the ECO
+# The views follow the content of the layout and never remake it, because make signoff builds the ECO
+# before it runs these.
 DOWNSTREAM_HANDOFF := $(DOWNSTREAM_OUT)/handoff
 DOWNSTREAM_LOGS := $(DOWNSTREAM_OUT)/handoff_logs
 DOWNSTREAM_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(DOWNSTREAM_HANDOFF)/syg_top_$(corner).spef)
@@ -89,29 +92,37 @@ DOWNSTREAM_SDC := $(foreach mode,$(HANDOFF_MODES),$(DOWNSTREAM_HANDOFF)/syg_top_
 DOWNSTREAM_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(DOWNSTREAM_HANDOFF)/syg_top_$(corner).lib)
 DOWNSTREAM_ENV = FLOW_BUILD=$(DOWNSTREAM_LAYOUT) FLOW_LEVEL=syg_top FLOW_PARTITION=$(DOWNSTREAM_BANK)/abstract \
   FLOW_HANDOFF=$(DOWNSTREAM_HANDOFF) FLOW_HANDOFF_DB=$(DOWNSTREAM_DB)
+DOWNSTREAM_STAMP := $(DOWNSTREAM_OUT)/handoff.stamp
 
 eco-views: $(DOWNSTREAM_HANDOFF)/syg_top.gds $(DOWNSTREAM_HANDOFF)/syg_top.v $(DOWNSTREAM_HANDOFF)/syg_top.lef \
   $(DOWNSTREAM_LIB) $(DOWNSTREAM_SPEF) $(DOWNSTREAM_SDC) $(DOWNSTREAM_HANDOFF)/syg_top_chains.csv
 	@echo "eco-views: $(words $^) views in $(DOWNSTREAM_HANDOFF)"
 
-# Layout and scan-inserted netlist
-$(DOWNSTREAM_HANDOFF)/syg_top.gds: $(DOWNSTREAM_LAYOUT)/final.gds
-	$(call copy_view,$<,$@)
+# Stamp of the layout, the released partition's views and the scripts
+$(DOWNSTREAM_STAMP): FORCE
+	@$(STAMP) $@ $(DOWNSTREAM_DB) $(DOWNSTREAM_LAYOUT)/final.gds $(DOWNSTREAM_NETLIST) $(DOWNSTREAM_CHAINS) \
+	  $(DOWNSTREAM_BANK_CHAINS) $(sort $(wildcard $(DOWNSTREAM_BANK)/abstract/syg_bank*)) flow/handoff_spef.tcl \
+	  flow/handoff_sdc.tcl flow/handoff_views.tcl flow/corners.tcl flow/chain_order.py \
+	  $(sort $(wildcard constraints/syg_top*.sdc)) $(RCX_RULES)
 
-$(DOWNSTREAM_HANDOFF)/syg_top.v: $(DOWNSTREAM_NETLIST)
-	$(call copy_view,$<,$@)
+# Layout and scan-inserted netlist
+$(DOWNSTREAM_HANDOFF)/syg_top.gds: $(DOWNSTREAM_STAMP)
+	$(call copy_view,$(DOWNSTREAM_LAYOUT)/final.gds,$@)
+
+$(DOWNSTREAM_HANDOFF)/syg_top.v: $(DOWNSTREAM_STAMP)
+	$(call copy_view,$(DOWNSTREAM_NETLIST),$@)
 
 # Parasitics of each corner
-$(DOWNSTREAM_SPEF) &: $(DOWNSTREAM_DB) flow/handoff_spef.tcl
+$(DOWNSTREAM_SPEF) &: $(DOWNSTREAM_STAMP)
 	@echo "handoff: ECO parasitics"
+	@test -s $(DOWNSTREAM_DB) || { echo "handoff: $(DOWNSTREAM_DB) is missing"; exit 1; }
 	@mkdir -p $(DOWNSTREAM_HANDOFF) $(DOWNSTREAM_LOGS)
 	$(DOWNSTREAM_ENV) FLOW_RCX_RULES=$(RCX_RULES) $(PNR_RUN) flow/handoff_spef.tcl > $(DOWNSTREAM_LOGS)/spef.log 2>&1 \
 	  || (tail -20 $(DOWNSTREAM_LOGS)/spef.log; false)
 	@grep "^handoff:" $(DOWNSTREAM_LOGS)/spef.log
 
 # Constraints of each mode, written out resolved and then read back alone
-$(DOWNSTREAM_SDC) &: $(DOWNSTREAM_SPEF) flow/handoff_sdc.tcl flow/corners.tcl constraints/syg_top.sdc \
-  $(foreach mode,$(HANDOFF_MODES),constraints/syg_top_$(mode).sdc)
+$(DOWNSTREAM_SDC) &: $(DOWNSTREAM_SPEF)
 	@echo "handoff: ECO constraints"
 	@for mode in $(HANDOFF_MODES); do \
 	  $(DOWNSTREAM_ENV) FLOW_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(DOWNSTREAM_LOGS)/sdc_$$mode.log 2>&1 \
@@ -122,8 +133,7 @@ $(DOWNSTREAM_SDC) &: $(DOWNSTREAM_SPEF) flow/handoff_sdc.tcl flow/corners.tcl co
 	done
 
 # Timing views and abstract, each corner in a run of its own
-$(DOWNSTREAM_LIB) $(DOWNSTREAM_HANDOFF)/syg_top.lef &: $(DOWNSTREAM_SPEF) flow/handoff_views.tcl flow/corners.tcl \
-  constraints/syg_top.sdc constraints/syg_top_views.sdc
+$(DOWNSTREAM_LIB) $(DOWNSTREAM_HANDOFF)/syg_top.lef &: $(DOWNSTREAM_SPEF)
 	@echo "handoff: ECO timing views"
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(DOWNSTREAM_ENV) FLOW_CORNER=$$corner $(PNR_RUN) flow/handoff_views.tcl > $(DOWNSTREAM_LOGS)/views_$$corner.log 2>&1 \
@@ -132,7 +142,8 @@ $(DOWNSTREAM_LIB) $(DOWNSTREAM_HANDOFF)/syg_top.lef &: $(DOWNSTREAM_SPEF) flow/h
 	done
 
 # Chain order, checked against the netlist handed over
-$(DOWNSTREAM_HANDOFF)/syg_top_chains.csv: $(DOWNSTREAM_HANDOFF)/syg_top.v $(DOWNSTREAM_CHAINS) flow/chain_order.py
+$(DOWNSTREAM_HANDOFF)/syg_top_chains.csv: $(DOWNSTREAM_HANDOFF)/syg_top.v
+	@test -s $(DOWNSTREAM_CHAINS) || (echo "handoff: $(DOWNSTREAM_CHAINS) is missing"; false)
 	@test -s $(DOWNSTREAM_BANK_CHAINS) || (echo "handoff: $(DOWNSTREAM_BANK_CHAINS) is missing"; false)
 	python3 flow/chain_order.py write --netlist $< --lef $(CHAIN_LEFS_syg_top) --stitch $(DOWNSTREAM_CHAINS) \
 	  --partitions $(TOP_PARTITIONS) --partition-order $(DOWNSTREAM_BANK_CHAINS) --output $@.new
