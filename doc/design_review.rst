@@ -654,3 +654,110 @@ sign-off's survivor numbers in release 1.0's ``mutants`` reports.
        changes no port.
      - argument only; no proof run
 
+
+
+Review of the rst_prev ECO plan
+===============================
+
+Before release 1.2 the changed plan was read against the requirements alone:
+the new register ``CNT_RST_PREV`` at 0x64, ``ID`` 0x5359_4702, the RTL patch,
+and the ECO on release 1.1's routed top. The review found no counting fault in
+the patched RTL. Its own bench of the patched top passed the epoch wrap, an
+epoch write with RSTs in the cookie pipeline, stalls, the skid entry, the
+counter wrap, each reset alone, the read of 0x64 and its neighbours, and a
+jump of the epoch. The figures in the last column come from the ECO's build
+(``runs/eco_rst_prev.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 18
+     - A run with no epoch wrap, no back-pressure and no burst of
+       previous-epoch RSTs alone across a rotation would pass three wrong
+       designs: a 7-bit compare, the new stage flops on the ungated clock,
+       and a compare against the live epoch at egress. Each failed only in
+       the review's own case for it.
+     - serious
+     - The ``rst_prev`` run writes 63 and then 0, runs its traffic with
+       ``out_ready`` low 20 to 30% of the cycles, and sends previous-epoch
+       RSTs alone across the rotation from 12 to 13. The three wrong
+       designs were not built again against this run.
+     - bench run ``test=cookie,then=rst_prev`` in sign-off; ``make
+       bench-eco``
+   * - 19
+     - A new flop on a leaf of the wrong tree miscounts whenever the
+       egress stalls, and equivalence would see it only after routing.
+     - serious
+     - Each new flop takes its clock net from the new netlist, and its leaf
+       is chosen from that clock's own tree: the gated stage clock for
+       ``previous`` and ``verdict_previous``, the core clock for the rest.
+       ``make eco-verify`` simulates every register of the final netlist
+       against the new netlist before sign-off.
+     - sign-off ``equiv`` (clocks item) and ``make eco-verify``
+   * - 20
+     - The read multiplexer behind ``acknowledge_rdata`` changes with the
+       new counter and ``ID``. Copying the new flops' cones alone leaves
+       ``ID`` at 0x5359_4701 and 0x64 reading 0.
+     - serious
+     - The patch finds changed registers by simulating both synthesized
+       netlists on random patterns, which gives the 42 new flops and the 32
+       read-data registers, and the estimate counts their whole cones.
+     - sign-off ``equiv``; estimate in ``runs/eco_rst_prev.rst``
+   * - 21
+     - The frozen table allows only removed cells, added flops and added
+       leaf buffers, yet a full band, a lockup latch for a long hop or a
+       resize by repair would each change a start cell.
+     - moderate
+     - Start cells are locked through placement and repair, no new lockup
+       latch is needed (every new hop is at most 36 um), and no leaf buffer
+       is added. ``cells_moved`` and ``cells_resized`` are 0.
+     - sign-off ``frozen``
+   * - 22
+     - 33 new flops in one chain would break the 3% balance.
+     - moderate
+     - The flops go into segments 8, 9, 10 and 13 to 15. The longest top
+       segment holds 373 flops against a mean of 362.8 and a limit of
+       373.68, so the limit is met with no flop to spare.
+     - ``make eco-downstream`` (scan shift through 32 chains)
+   * - 23
+     - A replayed RST counts again, so one client can keep the counter
+       rising.
+     - note
+     - No cheap change to the RTL, since an RST does no lookup. The
+       integration notes tell software to bound its wait.
+     - integration notes, "Bringing up the guard"
+   * - 24
+     - The plan did not say where the epoch is sampled, how late the count
+       shows or whether the two counters can be read together, nor that the
+       counter wraps in about 4 s at one RST a cycle.
+     - note
+     - The register map and the integration notes state each.
+     - documents only
+   * - 25
+     - The TAP's IDCODE keeps version 4'h1, so a tester cannot tell the
+       releases apart through the TAP.
+     - note
+     - Kept, because the change is asked of the register map alone. The
+       integration notes say so, and the production patterns of release
+       1.2 come from its own chain order file.
+     - documents only
+   * - 26
+     - The released bench checks ``ID`` 0x5359_4701 and an unlisted 0x64.
+     - note
+     - The bench patch checks 0x5359_4702, a write to 0x64 that is
+       ignored, and 0x68 as the unlisted offset. Every released run passes
+       on the patched RTL.
+     - ``make bench-eco``
+   * - 27
+     - The new loads on ``take``, ``advance``, ``epoch[1]`` and the sampled
+       epoch could slow existing paths.
+     - note
+     - The ECO record gives slack per mode beside release 1.1's. Only one
+       output path ends worse, by 1.2 ps at FF.
+     - sign-off ``slack``
