@@ -48,3 +48,24 @@ signoff-eco: eco-src backend-eco
 
 signoff-bench-eco: eco-src
 	$(SIGNOFF) run signoff/syg_top_rst_prev.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_top_rst_prev.bench
+
+# Time borrowed at the ECO's partition-exit latches and slack by endpoint class, as make exit-borrow
+.PHONY: eco-exit-borrow
+eco-exit-borrow:
+	rm -f $(BUILD)/syg_top_rst_prev/exit_borrow.txt $(BUILD)/syg_top_rst_prev/exit_borrow_ss.txt $(BUILD)/syg_top_rst_prev/exit_borrow_ff.txt
+	for corner in ss ff; do \
+	  $(call BACKEND_ENV,syg_top) FLOW_BUILD=$(BUILD)/syg_top_rst_prev FLOW_CORNER=$$corner $(PNR_RUN) tests/exit_borrow.tcl > $(BUILD)/syg_top_rst_prev/exit_borrow_$$corner.log 2>&1 || (tail -20 $(BUILD)/syg_top_rst_prev/exit_borrow_$$corner.log; exit 1) || exit 1; \
+	done
+	@grep -h '^exit:' $(BUILD)/syg_top_rst_prev/exit_borrow_ss.log $(BUILD)/syg_top_rst_prev/exit_borrow_ff.log
+	cat $(BUILD)/syg_top_rst_prev/exit_borrow_ss.txt $(BUILD)/syg_top_rst_prev/exit_borrow_ff.txt > $(BUILD)/syg_top_rst_prev/exit_borrow.txt
+
+# The ECO's layout picture with its added cells in red
+.PHONY: eco-picture
+eco-picture: $(BUILD)/syg_top_rst_prev/syg_top_rst_prev_added.png
+
+$(BUILD)/syg_top_rst_prev/syg_top_rst_prev_added.png: $(BUILD)/syg_top_rst_prev/syg_top_rst_prev_layout.png $(ECO_DIR)/picture.tcl
+	@echo "picture: syg_top_rst_prev added cells"
+	FLOW_BUILD=$(BUILD)/syg_top_rst_prev FLOW_PARTITION=$(BUILD)/syg_bank/abstract QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$@ \
+	  FLOW_BASE_PICTURE=$< $(PICTURE_RUN) $(ECO_DIR)/picture.tcl > $(BUILD)/syg_top_rst_prev/picture_added.log 2>&1 \
+	  || (tail -20 $(BUILD)/syg_top_rst_prev/picture_added.log; false)
+	@grep "^picture:" $(BUILD)/syg_top_rst_prev/picture_added.log
