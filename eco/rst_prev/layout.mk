@@ -34,7 +34,7 @@ eco-release-check:
 	  test -s $$file || { echo "eco: $$file is missing, so build release 1.1's top first (make backend-top)"; exit 1; }; \
 	done
 
-$(ECO_PATCH)/patch.stamp: eco-release-check FORCE
+$(ECO_PATCH)/patch.stamp: eco-release-check $(ECO_TOP)/synth.v FORCE
 	@$(STAMP) $@ $(ECO_DIR)/patch.py $(ECO_RELEASE)/synth.v $(ECO_RELEASE)/final.v $(ECO_RELEASE)/12_final.stamp $(ECO_TOP)/synth.stamp
 
 $(ECO_PATCH)/patch.txt: $(ECO_PATCH)/patch.stamp $(ECO_TOP)/synth.v
