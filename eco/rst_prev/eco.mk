@@ -69,3 +69,8 @@ $(BUILD)/syg_top_rst_prev/syg_top_rst_prev_added.png: $(BUILD)/syg_top_rst_prev/
 	  FLOW_BASE_PICTURE=$< $(PICTURE_RUN) $(ECO_DIR)/picture.tcl > $(BUILD)/syg_top_rst_prev/picture_added.log 2>&1 \
 	  || (tail -20 $(BUILD)/syg_top_rst_prev/picture_added.log; false)
 	@grep "^picture:" $(BUILD)/syg_top_rst_prev/picture_added.log
+
+# Cells of release 1.1's top by stage and kind, from its stage databases (runs/eco_rst_prev.rst)
+.PHONY: cell-origin
+cell-origin:
+	FLOW_BUILD=$(BUILD)/syg_top $(PNR_RUN) flow/cell_origin.tcl
