@@ -1034,6 +1034,12 @@ their own clock: the gated stage clock of ``syg_synack`` for ``previous`` and
 locked while the new cells are placed, and only the nets whose pins changed
 are routed again.
 
+The 42 flops go into top segments 8, 9, 10 and 13 to 15, each beside its
+nearest scan neighbours, with no new lockup latch and no new hop over 36 um.
+The longest top segment then holds 373 flops against a mean of 362.8, and the
+longest chain 724 flops against a mean of 713.7 (1.4% over), inside the 3%
+limit. A pattern then shifts in about 7.2 us at 100 MHz.
+
 The TAP's IDCODE is not changed. Its version field stays 4'h1, so the two
 releases can be told apart only through ``ID``, and the production test
 program of release 1.2 must be generated from its own chain order file.
