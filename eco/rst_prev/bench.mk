@@ -29,3 +29,18 @@ bench-eco: $(ECO_BENCH_BUILD)/Vsyg_top_tb
 	if [ $$failed -eq 0 ]; then echo "bench-eco: all $(words $(ECO_BENCH_RUNS)) runs passed"; \
 	else echo "bench-eco: FAIL, see the logs in $(ECO_BENCH_BUILD)"; fi; \
 	exit $$failed
+
+# Run rst_prev with seeds 1 to ECO_SEEDS; sign-off runs seed 1 alone
+ECO_SEEDS ?= 40
+.PHONY: bench-eco-seeds
+bench-eco-seeds: $(ECO_BENCH_BUILD)/Vsyg_top_tb
+	@failed=0; \
+	for seed in $$(seq 1 $(ECO_SEEDS)); do \
+	  log=$(ECO_BENCH_BUILD)/rst_prev_seed$$seed.log; \
+	  $< +test=rst_prev +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)"; \
+	  echo "$$last" | grep -q '^BENCH PASS' || { echo "seed $$seed: $${last:-no verdict}"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bench-eco-seeds: rst_prev passed with seeds 1 to $(ECO_SEEDS)"; \
+	else echo "bench-eco-seeds: FAIL, $$failed of $(ECO_SEEDS) seeds"; fi; \
+	exit $$(( failed > 0 ))

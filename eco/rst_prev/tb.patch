@@ -145,29 +145,39 @@
      entry.outputs.push_back(result);
      entry.verdicts.push_back(verdict);
      entry.adjust.push_back(ADJUST_NONE);
-@@ -363,6 +458,11 @@
-       entry.adjust.push_back(ADJUST_NONE);
+@@ -355,12 +450,17 @@
+       entry.adjust.push_back(ADJUST_LISTED_TO_SYNACK);
      end
  
+-    // A SYN near an epoch write may carry either epoch
+-    if (epoch_window && verdict == REPLY_SYNACK) begin
++    // A SYN near an epoch write may carry either epoch, also one of a listed source whose RST is in flight
++    if (epoch_window && (verdict == REPLY_SYNACK || (insert_in_flight && verdict == FWD_LISTED))) begin
+       value = cookie(window_key, saddr_of(d), daddr_of(d), sport_of(d), dport_of(d), window_epoch);
+       entry.outputs.push_back(make_synack(d, value));
+       entry.verdicts.push_back(REPLY_SYNACK);
+-      entry.adjust.push_back(ADJUST_NONE);
++      entry.adjust.push_back(verdict == REPLY_SYNACK ? ADJUST_NONE : ADJUST_LISTED_TO_SYNACK);
++    end
++
 +    // An RST of the outgoing epoch taken near a rotation may have sampled either epoch
 +    if (epoch_window && entry.previous && d[127:122] == window_epoch) begin
 +      previous_extra++;
-+    end
-+
-     if (verdict == DROP_RST) begin
-       listed_sources.push_back(saddr_of(d));
      end
-@@ -411,6 +511,9 @@
+ 
+     if (verdict == DROP_RST) begin
+@@ -411,6 +511,10 @@
        ADJUST_VALID_TO_INVALID: begin
          model.cnt_rst_valid--;
          model.cnt_rst_invalid++;
 +        if (entry.previous) begin
 +          model.cnt_rst_prev--;
 +        end
++        forget_source(saddr_of(entry.input_desc));
        end
        ADJUST_INVALID_TO_VALID: begin
          model.cnt_rst_invalid--;
-@@ -419,6 +522,12 @@
+@@ -419,6 +523,12 @@
        default: begin
        end
      endcase
@@ -180,7 +190,7 @@
      latency = int'(cycle - entry.accepted);
      if (latency > latency_max) begin
        latency_max = latency;
-@@ -462,6 +571,10 @@
+@@ -462,6 +572,10 @@
        expected.delete();
        listed_sources.delete();
        model.reset();
@@ -191,7 +201,7 @@
        reset_flushed = 1'b1;
      end
  
-@@ -778,6 +891,33 @@
+@@ -778,6 +892,33 @@
      end
    endtask
  
@@ -225,7 +235,7 @@
    task automatic check_counters(int expirations = -1);
      $display("[%0d] %s: counters", cycle, test_name);
  
-@@ -788,6 +928,7 @@
+@@ -788,6 +929,7 @@
      reg_check(REG_CNT_LISTED);
      reg_check(REG_CNT_SYNACK);
      reg_check(REG_CNT_RST_VALID);
@@ -233,19 +243,37 @@
      reg_check(REG_CNT_RST_INVALID);
      reg_check(REG_CNT_PASS);
      reg_check(REG_CNT_EVICT);
-@@ -835,6 +976,11 @@
-         expected[i].verdicts.push_back(REPLY_SYNACK);
-         expected[i].adjust.push_back(ADJUST_NONE);
-       end
+@@ -828,12 +970,24 @@
+     foreach (expected[i]) begin
+       desc_t d;
+       logic [31:0] value;
++      int choices;
+       d = expected[i].input_desc;
+-      if (expected[i].verdicts[0] == REPLY_SYNACK) begin
+-        value = cookie(new_key, saddr_of(d), daddr_of(d), sport_of(d), dport_of(d), new_epoch);
+-        expected[i].outputs.push_back(make_synack(d, value));
+-        expected[i].verdicts.push_back(REPLY_SYNACK);
+-        expected[i].adjust.push_back(ADJUST_NONE);
++
++      // Every SYN-ACK that the entry may give, also the one of a listed source whose RST is in flight
++      choices = expected[i].verdicts.size();
++      for (int k = 0; k < choices; k++) begin
++        if (expected[i].verdicts[k] == REPLY_SYNACK) begin
++          value = cookie(new_key, saddr_of(d), daddr_of(d), sport_of(d), dport_of(d), new_epoch);
++          expected[i].outputs.push_back(make_synack(d, value));
++          expected[i].verdicts.push_back(REPLY_SYNACK);
++          expected[i].adjust.push_back(expected[i].adjust[k]);
++          break;
++        end
++      end
 +
 +      // An RST of the outgoing epoch still in flight may sample the new one
 +      if (expected[i].verdicts[0] == DROP_RST && d[127:122] == old_epoch && new_epoch == old_epoch + 6'd1) begin
 +        previous_missing++;
-+      end
+       end
      end
      window_epoch = old_epoch;
-     window_key = old_key;
-@@ -1139,6 +1285,7 @@
+@@ -1139,6 +1293,7 @@
      reg_check(REG_CNT_LISTED);
      reg_check(REG_CNT_SYNACK);
      reg_check(REG_CNT_RST_VALID);
@@ -253,7 +281,7 @@
      reg_check(REG_CNT_RST_INVALID);
      reg_check(REG_CNT_PASS);
      reg_check(REG_CNT_EVICT);
-@@ -2016,8 +2163,8 @@
+@@ -2016,8 +2171,8 @@
      reg_check(REG_COOKIE_KEY_HI);
      reg_read(8'h34, data);
      if (data != 0) fail("unlisted offset 34 reads non-zero");
@@ -264,7 +292,7 @@
      reg_read(8'hFC, data);
      if (data != 0) fail("unlisted offset FC reads non-zero");
  
-@@ -2046,11 +2193,13 @@
+@@ -2046,11 +2201,13 @@
      reg_write(REG_ID, 32'h0);
      reg_write(REG_AGE_NOW, 32'h55);
      reg_write(REG_CNT_IN, 32'h1234);
@@ -278,7 +306,7 @@
      reg_check(8'h13);
      reg_check(8'h11);
      reg_write(REG_TOEPLITZ_KEY0, 32'h1111_1111);
-@@ -2718,6 +2867,228 @@
+@@ -2718,6 +2875,330 @@
      check_counters(0);
    endtask
  
@@ -292,6 +320,104 @@
 +    reg_write(REG_COOKIE_KEY_HI, key[63:32]);
 +    reg_write(REG_EPOCH, {26'd0, epoch});
 +    reg_check(REG_EPOCH);
++  endtask
++
++  // Take back the insert of a valid RST that the guard forwarded after all. Only the burst of
++  // previous_burst_across_write makes such RSTs, each into a bucket that was empty before it.
++  function automatic void forget_source(logic [31:0] saddr);
++    place_t p;
++    int found[$];
++    p = model.place(saddr);
++    for (int w = 0; w < WAYS; w++) begin
++      if (model.banks[p.bank].tags[p.bucket][w] == p.tag) begin
++        model.banks[p.bank].stamps[p.bucket][w] = 8'd0;
++      end
++    end
++    found = listed_sources.find_first_index(s) with (s == saddr);
++    if (found.size() > 0) begin
++      listed_sources.delete(found[0]);
++    end
++  endfunction
++
++  function automatic bit bucket_empty(place_t p);
++    for (int w = 0; w < WAYS; w++) begin
++      if (model.banks[p.bank].stamps[p.bucket][w] != 8'd0) begin
++        return 1'b0;
++      end
++    end
++    return 1'b1;
++  endfunction
++
++  // Valid RSTs of the previous epoch alone, queued behind a stopped egress while the next epoch is
++  // written. One that sampled the old epoch is valid and echoes the previous epoch; one that sampled
++  // the new epoch echoes the epoch two back and is forwarded. Either way CNT_RST_PREV and CNT_RST_VALID
++  // rise together, so the check is exact whatever the sampling point. A design that judges the echo at
++  // the count against the live epoch loses those taken after the write. Each RST goes into an empty
++  // bucket of its own, so that the model can take back the insert of one that the guard forwarded.
++  task automatic previous_burst_across_write(int count);
++    logic [31:0] previous_before;
++    logic [31:0] valid_before;
++    logic [31:0] previous_after;
++    logic [31:0] valid_after;
++    logic [5:0] old_epoch;
++    logic [5:0] echo;
++    logic [5:0] new_epoch;
++    logic [63:0] key;
++    logic [31:0] saddr;
++    place_t p;
++    bit used[int];
++    int in_flight;
++    drain();
++    old_epoch = model.epoch;
++    echo = old_epoch - 6'd1;
++    new_epoch = old_epoch + 6'd1;
++    reg_read(REG_CNT_RST_PREV, previous_before);
++    reg_read(REG_CNT_RST_VALID, valid_before);
++    key = epoch_key(new_epoch);
++    reg_write(REG_COOKIE_KEY_LO, key[31:0]);
++    reg_write(REG_COOKIE_KEY_HI, key[63:32]);
++    $display("[%0d] %s: %0d RSTs of epoch %0d queued, then EPOCH %0d written", cycle, test_name, count, echo,
++             new_epoch);
++    out_ready_percent = 0;
++    for (int i = 0; i < count; i++) begin
++      do begin
++        saddr = $urandom();
++        p = model.place(saddr);
++      end while (used.exists({p.bank, p.bucket}) || !bucket_empty(p));
++      used[{p.bank, p.bucket}] = 1'b1;
++      send(rst_of_epoch(saddr, 16'($urandom_range(1024, 65535)), echo));
++    end
++    while (offers.size() > 0 || in_valid) begin
++      @(negedge clk);
++    end
++    wait_cycles(20);
++
++    // Every RST not yet delivered may sample the new epoch
++    in_flight = 0;
++    foreach (expected[i]) begin
++      if (expected[i].verdicts[0] == DROP_RST && expected[i].input_desc[127:122] == echo) begin
++        expected[i].outputs.push_back(expected[i].input_desc);
++        expected[i].verdicts.push_back(FWD_RST);
++        expected[i].adjust.push_back(ADJUST_VALID_TO_INVALID);
++        in_flight++;
++      end
++    end
++    reg_write(REG_EPOCH, {26'd0, new_epoch});
++    wait_cycles(40);
++    out_ready_percent = 100;
++    drain();
++    reg_read(REG_CNT_RST_PREV, previous_after);
++    reg_read(REG_CNT_RST_VALID, valid_after);
++    $display("[%0d] %s: %0d RSTs in flight at the write: CNT_RST_VALID rose by %0d, CNT_RST_PREV by %0d",
++             cycle, test_name, in_flight, valid_after - valid_before, previous_after - previous_before);
++    if (previous_after - previous_before != valid_after - valid_before) begin
++      fail($sformatf("burst of epoch %0d across EPOCH %0d: CNT_RST_VALID rose by %0d, CNT_RST_PREV by %0d",
++                     echo, new_epoch, valid_after - valid_before, previous_after - previous_before));
++    end
++    if (valid_after - valid_before == 0 || valid_after - valid_before == count) begin
++      fail($sformatf("burst of epoch %0d across EPOCH %0d: %0d of %0d RSTs valid, so the write fell outside it",
++                     echo, new_epoch, valid_after - valid_before, count));
++    end
 +  endtask
 +
 +  // RSTs taken one a cycle in a fixed order: P previous epoch, C current, T two back, W previous epoch
@@ -426,6 +552,10 @@
 +    drain();
 +    check_counters();
 +
++    // Valid RSTs of epoch 12 alone, queued behind a stopped egress while epoch 14 is written
++    previous_burst_across_write(64);
++    check_counters();
++
 +    // A jump unloads the previous slot, and the wrap from 63 to 0 makes 63 the previous epoch
 +    epoch_write_drained(6'd63);
 +    back_to_back_rsts(24);
@@ -507,7 +637,7 @@
    // Watchdog
    initial begin
      longint limit;
-@@ -2729,8 +3100,28 @@
+@@ -2729,8 +3210,28 @@
      $fatal(1, "watchdog");
    end
  
@@ -536,7 +666,7 @@
      failures = 0;
      model = new();
      axi_lock = new(1);
-@@ -2744,6 +3135,10 @@
+@@ -2744,6 +3245,10 @@
      links_active = 1'b0;
      accepted_total = 0;
      delivered_total = 0;
@@ -547,7 +677,7 @@
      latency_max = 0;
      accept_forbidden = 1'b1;
      out_valid_forbidden = 1'b0;
-@@ -2768,21 +3163,16 @@
+@@ -2768,21 +3273,16 @@
      if (test_name != "tap") begin
        trst_n = 1'b1;
      end
