@@ -39,6 +39,7 @@ eco-src: eco-rtl eco-bench-src
 -include $(ECO_DIR)/bench.mk
 -include $(ECO_DIR)/layout.mk
 -include $(ECO_DIR)/downstream.mk
+-include $(ECO_DIR)/wrong.mk
 
 # Sign-off of the ECO's layout, and of its RTL and bench alone
 .PHONY: signoff-eco signoff-bench-eco
