@@ -684,12 +684,18 @@ jump of the epoch. The figures in the last column come from the ECO's build
        and a compare against the live epoch at egress. Each failed only in
        the review's own case for it.
      - serious
-     - The ``rst_prev`` run writes 63 and then 0, runs its traffic with
-       ``out_ready`` low 20 to 30% of the cycles, and sends previous-epoch
-       RSTs alone across the rotation from 12 to 13. The three wrong
-       designs were not built again against this run.
-     - bench run ``test=cookie,then=rst_prev`` in sign-off; ``make
-       bench-eco``
+     - The ``rst_prev`` run writes 63 and then 0, and runs its traffic with
+       ``out_ready`` low 20 to 30% of the cycles. Built against that run
+       (``make eco-wrong-designs``), the 7-bit compare and the ungated
+       flops failed it and the compare against the live epoch passed it,
+       since the run's RSTs across the rotation from 12 to 13 echo 12,
+       which is valid on both sides. The run now also queues 64 RSTs of
+       epoch 12 alone behind a stopped egress, writes epoch 14, and checks
+       that ``CNT_RST_PREV`` and ``CNT_RST_VALID`` rise by the same count
+       (11 of 64 sampled epoch 13). All three wrong designs now fail the
+       run, and a control patch that changes nothing makes the target fail.
+     - ``make eco-wrong-designs`` (``eco/rst_prev/wrong/``); bench run
+       ``test=cookie,then=rst_prev`` in sign-off; ``make bench-eco``
    * - 19
      - A new flop on a leaf of the wrong tree miscounts whenever the
        egress stalls, and equivalence would see it only after routing.

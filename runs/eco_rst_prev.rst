@@ -174,6 +174,49 @@ exit net of ``u_bank2/scan_out[0]``, which cost 5.1 ps at FF before the
 spacing rule and was not traced further here. The path after the latch keeps
 +240.0 ps. At FF no exit latch borrows.
 
+The rst_prev run
+----------------
+
+The patched top bench adds the run ``rst_prev`` (``eco/rst_prev/tb.patch``),
+which sign-off runs after ``cookie`` in one simulation with seed 1. On
+2026-12-23 it was built again against the three wrong designs of the
+design review, row 18 (``make eco-wrong-designs``, one patch each in
+``eco/rst_prev/wrong/`` on a copy of the patched RTL):
+
+==============================  ===========================  ===============================
+Wrong design                    Run of 0833d5a               Run with the queued burst
+==============================  ===========================  ===============================
+7-bit previous-epoch compare    fails (4 mismatches)         fails (``CNT_RST_PREV`` 407,
+                                                             expected 431)
+previous-epoch flops on the     fails (11 mismatches)        fails (57, outside 72 to 102
+ungated clock                                                under back-pressure)
+compare against the live        passes                       fails (``CNT_RST_VALID`` +11,
+epoch at the count                                           ``CNT_RST_PREV`` +2)
+==============================  ===========================  ===============================
+
+The run of 0833d5a sends RSTs across its rotation from 12 to 13 that all
+echo epoch 12, which is valid on both sides, so a count against the live
+epoch differs from the right one only inside the window that the bench must
+allow for the sampling point. The run now also queues 64 RSTs of epoch 12
+alone behind a stopped egress and writes epoch 14: one that sampled 13 is
+valid and echoes the previous epoch, one that sampled 14 is forwarded, so
+``CNT_RST_PREV`` and ``CNT_RST_VALID`` must rise by the same count whatever
+the sampling point (both rose by 11). The model takes back the bank insert
+of each queued RST that the guard forwarded; each went into an empty bucket
+of its own. A control patch that changes only a comment survives, and the
+target then fails.
+
+The run was also tried with seeds 2 to 30, which sign-off does not use. It
+failed with seeds 5 and 15: a SYN of a listed source whose RST was still in
+the pipeline when the epoch write landed got a SYN-ACK of the new epoch
+(cookie epoch field 13), which the bench did not allow. The gap is in the
+released bench's epoch write in traffic, which gives the new epoch's SYN-ACK
+only to a SYN that the model answers itself, and only this run's traffic
+meets it. The bench patch now allows that SYN-ACK with either epoch, and
+``make bench-eco-seeds`` passed seeds 1 to 60. The released bench in
+``tb/`` keeps the gap, since it is frozen with release 1.1 and its runs
+never meet it.
+
 Cells added after synthesis in release 1.1
 ------------------------------------------
 
