@@ -27,3 +27,18 @@ syg_top,setup_slack_ns,0
 syg_top,synth_cells,37643
 syg_top,timed_endpoints,99520
 syg_top,wire_length_um,437319
+syg_top_rst_prev,bench_accepted_per_kcycle,1000
+syg_top_rst_prev,bench_verdict_latency_cycles,27
+syg_top_rst_prev,cell_area_um2,8015.22
+syg_top_rst_prev,core_area_um2,105836
+syg_top_rst_prev,die_area_um2,107333
+syg_top_rst_prev,excepted_endpoints,464
+syg_top_rst_prev,exceptions,14
+syg_top_rst_prev,hold_slack_ns,0.012895
+syg_top_rst_prev,max_delays_ns,0.943
+syg_top_rst_prev,period_ns,0.943
+syg_top_rst_prev,power_mw,207.556
+syg_top_rst_prev,setup_slack_ns,0
+syg_top_rst_prev,synth_cells,37923
+syg_top_rst_prev,timed_endpoints,99856
+syg_top_rst_prev,wire_length_um,446735
