@@ -57,6 +57,9 @@ Run                 Commit         Level     Stage                WNS (ps)      
 `grid_trials`_      9833cc5        syg_top   drop trial [21]_     n/a           n/a           n/a           n/a           0                  n/a           n/a           n/a
 `release_1.1`_      8a0d313        syg_bank  sign-off [22]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
 `release_1.1`_      8a0d313        syg_top   sign-off [22]_       0 [15]_       0             +12.9         0.0997        0 [23]_            0             49,809        80,285
+`eco_rst_prev`_     63629ba        syg_top   ECO final [24]_      0 [15]_       0             +13.2         n/a           not recorded       not recorded  49,974        80,314
+`release_1.2`_      63629ba        syg_bank  sign-off [25]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
+`release_1.2`_      63629ba        syg_top   sign-off [26]_       0 [15]_       0             +12.9         n/a           not recorded       0             49,974        80,314
 ==================  =============  ========  ===================  ============  ============  ============  ============  =================  ============  ============  ============
 
 The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in
@@ -109,6 +112,14 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. [23] The global router's last pass left 19 tracks of overflow on 19 gcell edges and no edge
    short of tracks (``build/syg_top/11_route.log``).
 
+.. [24] The ECO's final stage on release 1.1's routed top (``build/syg_top_rst_prev/reports/final_summary.txt``):
+   flow timing with the flow's extraction, hold at FF. No global placement runs, and the router's
+   incremental pass on the 989 changed nets was not asked for its overflow.
+.. [25] Release 1.1's partition, signed off again: SIGNOFF PASS in ``make signoff`` and in
+   ``--release``. Release 1.2's candidate d8d842f adds the ECO's recorded figures to 63629ba.
+.. [26] The ECO's layout, ``signoff/syg_top_rst_prev.toml``: SIGNOFF PASS in ``make signoff``; ``--release`` not run. Area is the flow's
+   final cell and macro area; hold is sign-off's worst at FF.
+
 .. _bank_first: bank_first.rst
 .. _top_band: top_band.rst
 .. _bank_routed: bank_routed.rst
@@ -130,3 +141,5 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. _release_1.0: signoff_release_1.0.rst
 .. _grid_trials: grid_trials.rst
 .. _release_1.1: signoff_release_1.1.rst
+.. _eco_rst_prev: eco_rst_prev.rst
+.. _release_1.2: signoff_release_1.2.rst

@@ -1,59 +1,137 @@
 Sign-off of release 1.2
 =======================
 
-Release 1.2 is not yet made, and this record is of its candidate 171b569. It is release 1.1 with the rst_prev ECO on the
-routed top (``runs/eco_rst_prev.rst``).
+Release 1.2 is not yet made. Its candidate is commit d8d842f: release 1.1
+with the rst_prev ECO on the routed top (``runs/eco_rst_prev.rst``), made of
+63629ba and the ECO's figures that ``make signoff`` of 63629ba recorded in
+``runs/signoff.csv``. ``make signoff`` passed at all three levels and
+``--release`` at ``syg_bank``; the ECO's ``--release`` run has not been made
+on it. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
 How it was run
 --------------
 
-Everything ran on one clean checkout (``/work/r12``, its own build folder) on
-the 15-core machine, with ``make -j2 signoff THREADS=4 ROUTE_THREADS=8
-SIGNOFF_JOBS=8``:
+Both runs of ``make`` used ``make -j2 signoff THREADS=4 ROUTE_THREADS=8``
+on the 15-core machine, each on a clean clone of its commit:
 
-* The first ``make signoff`` ran at c2fb7f8, whose files for both levels of
-  release 1.1 are those of the release commit, and built and signed off
-  ``syg_bank`` and ``syg_top`` in 63 minutes (SIGNOFF PASS at both, with
-  ``runs/signoff.csv`` unchanged).
-* The checkout was then brought to 39fb859 and, before the ECO's steps
-  began, to 0da4bfd, and ``make signoff`` ran again. It found every stage of
-  both levels up to date, signed both levels off again (SIGNOFF PASS,
-  ``runs/signoff.csv`` unchanged), built the ECO, signed it off, and ran the
-  netlist tests, flat timing and the views of release 1.1 and then of the
-  ECO. The ECO's sign-off in it started at 00:57 and had passed every group it reported by 02:31 (below), with ``faults`` and ``record`` still running, when it was stopped at the session's end.
-* ``signoff run signoff/syg_bank.toml --release -j 3`` ran on the same build
-  once the partition was signed off (17 minutes).
-* ``signoff run signoff/syg_top_rst_prev.toml --release -j 6`` ran on the
-  same build at 1823d9a, beside the ECO's sign-off in ``make signoff`` and
-  not alone, because the session had no room for the two one after the
-  other. It had passed 20 groups by 02:31 and was stopped unfinished.
-
-The commits after 0da4bfd change no file that the layout or sign-off reads,
-except ``eco/rst_prev/layout.mk`` in 1823d9a: in the first ``make signoff``
-of a clean build, the ECO's patch was stamped before the patched netlist's
-stamp existed, so the second ``make signoff`` saw the stamp change and redid
-the patch and the five ECO stages. They gave the same layout (440 cells
-added, the same slack to the digit), and 1823d9a stamps the patch after the
-netlist. The release commit adds only records and documents after that.
+* At 03:22 on 2026-12-23, a clean checkout of 0833d5a (``/work/r12c``) with
+  an empty build folder built both levels of release 1.1 and signed them
+  off (SIGNOFF PASS at ``syg_bank`` and ``syg_top``, ``SIGNOFF_JOBS=8``),
+  then built the ECO from release 1.1's routed top. Its ECO sign-off was
+  stopped at 04:54, because the ``rst_prev`` run of 0833d5a was found to
+  pass a wrong design (``runs/eco_rst_prev.rst``, "The rst_prev run").
+* At 04:55, a clean checkout of 63629ba (``/work/r12x``), with its build
+  folder linked to that build, ran ``make signoff`` with ``SIGNOFF_JOBS=6``.
+  63629ba differs from 0833d5a in the ECO's bench patch, two make files of
+  the ECO's bench targets, and documents, so every layout stage of both
+  levels and of the ECO was up to date by its content stamps. Make redid
+  the GDS merges and pictures, whose rules go by the scripts' dates, from
+  the same DEFs, and the patched bench copy. It signed off ``syg_bank`` and
+  ``syg_top`` (``runs/signoff.csv`` unchanged), then ``syg_top_rst_prev``,
+  and ran the netlist tests, flat timing and the views of release 1.1 and
+  then ``make eco-downstream`` (4 of 4 passed: floorplan check, netlist
+  tests, flat timing, views). It ended at 08:35 with exit status 0.
+* ``signoff run signoff/syg_bank.toml --release -j 3 --out
+  build/signoff-runs/syg_bank.release`` ran on 63629ba beside the partition
+  and top sign-offs of ``make signoff`` (04:56 to 05:13).
+* ``signoff run signoff/syg_top_rst_prev.toml --release`` was not run on
+  this build. ``make signoff``'s ECO sign-off ran from 06:01 to 08:34 at ``-j 6``, its
+  ``faults`` group alone about 50 minutes in two builds of the top bench
+  (the planted fault and a clean copy), and the release run, which plants
+  the five release faults beside it, did not fit before the session had to
+  end its runs.
+  Its one earlier attempt (``-j 6``, at 1823d9a, beside ``make signoff``)
+  passed 20 groups and was stopped unfinished.
 
 Verdicts
 --------
 
 ::
 
-    make signoff, syg_bank (second run)
+    make signoff, syg_bank
     SIGNOFF PASS syg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff, syg_top (second run)
+    make signoff, syg_top
     SIGNOFF PASS syg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff, syg_top_rst_prev
+    SIGNOFF PASS syg_top_rst_prev: 31 passed; not applicable: antenna, rebuilt, record
     --release, syg_bank
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    make signoff, syg_top_rst_prev: stopped unfinished, every reported group PASS
-    (lock, size, structure, design, placement, frozen, lvs, crossings, rtl, parasitics,
-    electrical, slack, corners, bench, grid, equiv, coverage, power, macros, gatesim, ir,
-    exceptions, clocks, constrained, sdc, mutants, drc, levels, goals; faults and record running)
-    --release, syg_top_rst_prev: stopped unfinished after 20 groups, each PASS
+    --release, syg_top_rst_prev
+    not run on this build
 
-Neither ECO run gave a verdict, so release 1.2 is not signed off. The
-ECO's ``goals`` passed 7 of 7, among them ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``nets_rerouted``. The next step is to run both ECO
-sign-offs to their end, the release run with nothing beside it.
+``syg_top`` is release 1.1's layout, and its release run is release 1.1's
+(``runs/signoff_release_1.1.rst``). The ECO's configuration reads the
+partitions' released views and freezes release 1.1's routed top, so
+``frozen`` applies to it alone.
+
+Excerpts of the ECO's sign-off in ``make signoff`` (log of the run, notes
+shortened)::
+
+    PASS  frozen       7 of 7 items passed, 213 s
+            note: placement: frozen.except allows 275 changes
+            note: clock_tree: frozen.except allows 42 changes
+    PASS  lvs          7 of 7 items passed, 510 s
+    PASS  slack        84 of 84 items passed, 2819 s
+    PASS  bench        17 of 17 items passed, 3858 s
+    PASS  equiv        6 of 6 items passed, 4045 s
+    PASS  mutants      2 of 2 items passed, 5525 s
+    PASS  drc          3 of 3 items passed, 5568 s
+            note: the deck ran on 226 of the die's 1128 windows; --seed draws others
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 3579 s
+    SIGNOFF PASS syg_top_rst_prev: 31 passed; not applicable: antenna, rebuilt, record
+
+``frozen`` compares the final DEF with release 1.1's (``build/syg_top/final.def``):
+440 cells added (goal at most 500), 275 removed (300), 0 moved (0), 0 resized,
+1,494 nets rerouted (1,630). ``faults`` planted the one fault that runs outside
+``--release``, a ``CNT_RST_PREV`` that counts every valid RST, which the bench
+caught, and ran the bench on a clean copy too. ``runs/signoff.csv`` kept the rows of
+``syg_bank`` and ``syg_top`` and took 15 rows of ``syg_top_rst_prev`` (d8d842f).
+
+Layout
+------
+
+.. image:: syg_top_layout.png
+   :width: 360px
+   :alt: routed top of release 1.1
+
+.. image:: syg_top_rst_prev_layout.png
+   :width: 360px
+   :alt: routed top of release 1.2 with the ECO's added cells in red
+
+Release 1.1's routed top (first) and release 1.2's (second), 463.32 x
+231.66 um each, from the same outline, partitions, macros and pins. The
+ECO's 440 added cells are drawn in red (``make eco-picture``): 408 stand in
+the channel between ``u_bank1`` and ``u_bank2`` beside the register block,
+and 27 in the band for ``u_synack``, west of the middle register files,
+since the band north of them was full (``runs/eco_rst_prev.rst``,
+"Placement of the new cells").
+
+Slack by mode beside release 1.1
+--------------------------------
+
+Worst slack over all paths and ports in sign-off (``report.json`` of each
+``make signoff`` run of 63629ba), in ps. TNS is 0 throughout.
+
+==========  ======================  ======================  ======================  ======================
+Mode        Setup SS / FF, 1.1      Setup SS / FF, 1.2      Hold SS / FF, 1.1       Hold SS / FF, 1.2
+==========  ======================  ======================  ======================  ======================
+func        0 [1]_ / +173.3         0 [1]_ / +173.3         +30.0 / +12.9           +30.4 / +12.9
+shift       +660.8 / +812.1         +660.8 / +812.1         +30.0 / +12.9           +30.4 / +12.9
+capture     0 [1]_ / +173.3         0 [1]_ / +173.3         +30.0 / +12.9           +30.4 / +12.9
+mbist       0 [1]_ / +173.3         0 [1]_ / +173.3         +30.0 / +12.9           +30.4 / +12.9
+==========  ======================  ======================  ======================  ======================
+
+.. [1] Time borrowed by partition-exit lockup latches (``runs/eco_rst_prev.rst``,
+   "Slack per mode beside release 1.1", for the slack without them: +37.3 ps
+   at a flop against +37.7 ps).
+
+Items that end worse than release 1.1's same item, each still above the
+mode's worst: ``output_setup`` at FF in ``func`` and ``mbist``, +298.8 ps
+against +300.0 ps (``u_synack.out_desc[114]`` to ``out_desc[114]``), and
+``setup`` at TT in ``func``, ``capture`` and ``mbist``, +66.6 to +67.0 ps
+against +69.0 to +69.5 ps (``u_bank2/scan_out[0]`` to
+``scan_lockup_16_68``, whose borrow at SS grows from 124.4 to 127.3 ps).
+Power is 207.56 mW against 207.53 mW, and the top's cells 49,974 against
+49,809.
