@@ -116,9 +116,11 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
    flow timing with the flow's extraction, hold at FF. No global placement runs, and the router's
    incremental pass on the 989 changed nets was not asked for its overflow.
 .. [25] Release 1.1's partition, signed off again: SIGNOFF PASS in ``make signoff`` and in
-   ``--release``. Release 1.2's candidate d8d842f adds the ECO's recorded figures to 63629ba.
-.. [26] The ECO's layout, ``signoff/syg_top_rst_prev.toml``: SIGNOFF PASS in ``make signoff``; ``--release`` not run. Area is the flow's
-   final cell and macro area; hold is sign-off's worst at FF.
+   ``--release``, on 63629ba and again on release 1.2 (d8d842f, which adds the ECO's recorded
+   figures to 63629ba) from a new build.
+.. [26] The ECO's layout, ``signoff/syg_top_rst_prev.toml``: SIGNOFF PASS in ``make signoff`` on
+   63629ba, and in ``--release`` on release 1.2 (d8d842f) from a new build, with the same figures.
+   Area is the flow's final cell and macro area; hold is sign-off's worst at FF.
 
 .. _bank_first: bank_first.rst
 .. _top_band: top_band.rst

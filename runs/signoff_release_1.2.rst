@@ -1,13 +1,12 @@
 Sign-off of release 1.2
 =======================
 
-Release 1.2 is not yet made. Its candidate is commit d8d842f: release 1.1
-with the rst_prev ECO on the routed top (``runs/eco_rst_prev.rst``), made of
-63629ba and the ECO's figures that ``make signoff`` of 63629ba recorded in
-``runs/signoff.csv``. ``make signoff`` passed at all three levels and
-``--release`` at ``syg_bank``; the ECO's ``--release`` run has not been made
-on it. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+Release 1.2 is commit d8d842f: release 1.1 with the rst_prev ECO on the
+routed top (``runs/eco_rst_prev.rst``), made of 63629ba and the ECO's
+figures that ``make signoff`` of 63629ba recorded in ``runs/signoff.csv``.
+``make signoff`` passed at all three levels, and ``--release`` at
+``syg_bank`` and at ``syg_top_rst_prev``. Figures that rest on the SRAM
+macros' typical-only views are estimates.
 
 How it was run
 --------------
@@ -35,30 +34,48 @@ on the 15-core machine, each on a clean clone of its commit:
 * ``signoff run signoff/syg_bank.toml --release -j 3 --out
   build/signoff-runs/syg_bank.release`` ran on 63629ba beside the partition
   and top sign-offs of ``make signoff`` (04:56 to 05:13).
-* ``signoff run signoff/syg_top_rst_prev.toml --release`` was not run on
-  this build. ``make signoff``'s ECO sign-off ran from 06:01 to 08:34 at ``-j 6``, its
-  ``faults`` group alone about 50 minutes in two builds of the top bench
-  (the planted fault and a clean copy), and the release run, which plants
-  the five release faults beside it, did not fit before the session had to
-  end its runs.
-  Its one earlier attempt (``-j 6``, at 1823d9a, beside ``make signoff``)
-  passed 20 groups and was stopped unfinished.
+* The ECO's release run did not fit after ``make signoff`` on that build:
+  the ECO's sign-off ran from 06:01 to 08:34 at ``-j 6``, and the session had
+  to end its runs. Its one earlier attempt (``-j 6``, at 1823d9a, beside
+  ``make signoff``) passed 20 groups and was stopped unfinished.
+
+The machine's build folders were lost before the next session, so the
+release runs were made on a new build:
+
+* At 09:07, a clean checkout of d8d842f (``/work/r12x``) with an empty build
+  folder ran ``make backend-bank THREADS=4 ROUTE_THREADS=8`` (09:07 to
+  09:11), then side by side ``make signoff-bank SIGNOFF_JOBS=6`` (SIGNOFF PASS,
+  28 passed, ``runs/signoff.csv`` unchanged, 09:18 to 09:38), ``make
+  backend-top`` and ``make backend-eco eco-except-check`` (09:18 to 09:48)
+  and ``signoff run signoff/syg_bank.toml --release -j 3 --out
+  build/signoff-runs/syg_bank.release`` (09:19 to 09:53). ``eco-except-check``
+  found the ECO's changes equal to the ``except`` list in
+  ``signoff/syg_top_rst_prev.toml`` (275 removed cells, 42 added flops and
+  leaf buffers). CI on a clean checkout of 23f865c ran beside these (09:07 to
+  09:49, 13 of 13 steps).
+* ``signoff run signoff/syg_top_rst_prev.toml --release -j 12 --out
+  build/signoff-runs/syg_top_rst_prev.release`` then ran with nothing beside
+  it, from 09:55 to 12:01.
 
 Verdicts
 --------
 
 ::
 
-    make signoff, syg_bank
+    make signoff, syg_bank, 63629ba
     SIGNOFF PASS syg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff, syg_top
+    make signoff, syg_top, 63629ba
     SIGNOFF PASS syg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff, syg_top_rst_prev
+    make signoff, syg_top_rst_prev, 63629ba
     SIGNOFF PASS syg_top_rst_prev: 31 passed; not applicable: antenna, rebuilt, record
-    --release, syg_bank
+    make signoff-bank, syg_bank, d8d842f
+    SIGNOFF PASS syg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    --release, syg_bank, 63629ba
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    --release, syg_top_rst_prev
-    not run on this build
+    --release, syg_bank, d8d842f
+    SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    --release, syg_top_rst_prev, d8d842f
+    SIGNOFF PASS syg_top_rst_prev: 32 passed; not applicable: antenna, rebuilt
 
 ``syg_top`` is release 1.1's layout, and its release run is release 1.1's
 (``runs/signoff_release_1.1.rst``). The ECO's configuration reads the
@@ -88,6 +105,39 @@ shortened)::
 ``--release``, a ``CNT_RST_PREV`` that counts every valid RST, which the bench
 caught, and ran the bench on a clean copy too. ``runs/signoff.csv`` kept the rows of
 ``syg_bank`` and ``syg_top`` and took 15 rows of ``syg_top_rst_prev`` (d8d842f).
+
+Excerpts of the ECO's release run on d8d842f (``signoff run
+signoff/syg_top_rst_prev.toml --release -j 12``, log of the run, notes
+shortened)::
+
+    signoff 1.6d: syg_top_rst_prev (block, asap7)
+    PASS  frozen       7 of 7 items passed, 374 s
+            note: placement: frozen.except allows 275 changes
+            note: clock_tree: frozen.except allows 42 changes
+    PASS  lvs          7 of 7 items passed, 1044 s
+    PASS  equiv        6 of 6 items passed, 2089 s
+    PASS  bench        17 of 17 items passed, 3899 s
+    PASS  slack        84 of 84 items passed, 3932 s
+    PASS  ir           2 of 2 items passed, 4617 s
+    PASS  drc          3 of 3 items passed, 5453 s
+            note: the deck ran on 226 of the die's 1128 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 5474 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 1897 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS syg_top_rst_prev: 32 passed; not applicable: antenna, rebuilt
+
+``faults`` planted the five release faults on the ECO's own files, each
+caught by its own check (chains 1 and 9's scan inputs swapped, a flop
+dropped from top segment 20, a stuck register-file bit under March C-
+through the TAP, the AXI reset synchronizer tied off, and a tighter clock
+in flat timing's constraints),
+and the ``CNT_RST_PREV`` that counts every valid RST, with a clean copy of
+each check beside it. The figures of ``report.json`` equal those of the
+``make signoff`` run of 63629ba: ``frozen`` 440 added, 275 removed, 0 moved,
+0 resized and 1,494 nets rerouted; the slack by mode in the table below;
+power 207.56 mW; worst drop 1.385% (9.696 mV).
 
 Layout
 ------
