@@ -56,6 +56,11 @@ release runs were made on a new build:
 * ``signoff run signoff/syg_top_rst_prev.toml --release -j 12 --out
   build/signoff-runs/syg_top_rst_prev.release`` then ran with nothing beside
   it, from 09:55 to 12:01.
+* ``make signoff-top SIGNOFF_JOBS=12`` then signed off release 1.1's top on
+  the same build (SIGNOFF PASS, 29 passed, ``runs/signoff.csv`` unchanged,
+  12:34 to 13:39). The ECO's own ``make signoff-eco``, the netlist tests,
+  flat timing, the views and ``make eco-downstream`` were not run again on
+  this build.
 
 Verdicts
 --------
@@ -70,6 +75,8 @@ Verdicts
     SIGNOFF PASS syg_top_rst_prev: 31 passed; not applicable: antenna, rebuilt, record
     make signoff-bank, syg_bank, d8d842f
     SIGNOFF PASS syg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff-top, syg_top, d8d842f
+    SIGNOFF PASS syg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     --release, syg_bank, 63629ba
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     --release, syg_bank, d8d842f
