@@ -42,14 +42,11 @@ include tools/tools.mk
 # Floorplan and density pictures
 -include flow/pictures.mk
 
-# Release 1.2's functional ECO on the routed top
--include eco/rst_prev/eco.mk
-
 # Sign-off runs
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
-.PHONY: signoff-bench-bank signoff-bench-top signoff-bench-tops early-bank early-top ci
+.PHONY: signoff-bench-bank signoff-bench-top early-bank early-top ci
 
 signoff-bench-bank:
 	$(SIGNOFF) run signoff/syg_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_bank.bench
@@ -57,31 +54,24 @@ signoff-bench-bank:
 signoff-bench-top:
 	$(SIGNOFF) run signoff/syg_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/syg_top.bench
 
-# Both top configurations' benches side by side, each with its output kept together
-signoff-bench-tops:
-	$(MAKE) -j2 --output-sync=target signoff-bench-top signoff-bench-eco
-
 early-bank: place-bank
 	$(SIGNOFF) run signoff/syg_bank.toml --early $(BUILD)/syg_bank/8_stitch.def --out $(SIGNOFF_OUT)/syg_bank.early
 
 early-top: synth-top views-bank $(BUILD)/views/fakeregfile_128x64.lef
 	$(SIGNOFF) run signoff/syg_top.toml --early $(BUILD)/syg_top/synth.v --out $(SIGNOFF_OUT)/syg_top.early
 
-# Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests and flat timing,
-# then the rst_prev ECO on the routed top with its sign-off and its own tests
+# Every level from a clean checkout to GDS, the sign-off of both, the own netlist tests and flat timing
 # The partition is finished first, since the top is laid out against its final views, and the own tests
 # read the final netlists and sign-off's extractions. With -j2 the partition's sign-off runs beside the
-# top's layout, and the ECO's sign-off beside release 1.1's own tests.
+# top's layout.
 .PHONY: signoff
 signoff:
 	$(MAKE) backend-bank
 	$(MAKE) signoff-bank signoff-top
-	$(MAKE) backend-eco eco-except-check
-	$(MAKE) signoff-eco netlist-tests flat-timing views
-	$(MAKE) eco-downstream
+	$(MAKE) netlist-tests flat-timing views
 
 # What CI runs, one step after another, with a count at the end
-CI_STEPS := model-vectors signoff-bench-bank signoff-bench-tops place-bank check-floorplan scan-shift-bank xcheck-bank \
+CI_STEPS := model-vectors signoff-bench-bank signoff-bench-top place-bank check-floorplan scan-shift-bank xcheck-bank \
   check-floorplan-fails bump-plan equiv-bank early-bank views-bank early-top
 
 ci:

@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=one_source",
       "+test=latency",
-      "+test=cookie",
+      "+test=cookie +then=rst_prev",
       "+test=enable",
       "+test=victim",
       "+test=age_wrap",

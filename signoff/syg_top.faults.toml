@@ -48,3 +48,10 @@ command = "make flat-timing FLAT_TOP=build/syg_top FLAT_BANK=build/syg_bank FLAT
 says = "flat: FAIL setup"
 release = true
 needs = ["build/syg_bank/final.v", "build/syg_bank/final.spef", "build/syg_top/final.v", "build/syg_top/final.spef"]
+
+# Top testbench
+# CNT_RST_PREV counts every valid RST, whichever epoch it echoes.
+[[fault]]
+name = "rst_prev_counts_every_valid"
+patch = "tests/faults/rst_prev_counts_every_valid.patch"
+fails = "bench"

@@ -43,13 +43,14 @@ module syg_regs (
   input  logic         count_listed,
   input  logic         count_synack,
   input  logic         count_rst_valid,
+  input  logic         count_rst_prev,
   input  logic         count_rst_invalid,
   input  logic         count_pass,
   input  logic [3:0]   count_evict,
   input  logic [19:0]  count_expire
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h5359_4701;
+  localparam logic [31:0] DESIGN_ID = 32'h5359_4702;
   localparam logic [31:0] AGE_PERIOD_RESET = 32'd1_060_000;
   localparam logic [7:0] LIFETIME_MAX = 8'd253;
 
@@ -66,7 +67,7 @@ module syg_regs (
   localparam logic [5:0] ADDR_COOKIE_KEY_LO = 6'h0B;
   localparam logic [5:0] ADDR_COOKIE_KEY_HI = 6'h0C;
   localparam logic [5:0] ADDR_COUNTER_FIRST = 6'h10;
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
 
   logic        request;
   logic        request_write;
@@ -116,7 +117,7 @@ module syg_regs (
   logic        age_tick;
 
   logic [3:0]  status_q;
-  logic [6:0]  event_q;
+  logic [7:0]  event_q;
   logic [3:0]  evict_q;
   logic [19:0] expire_q;
   logic [2:0]  evict_sum;
@@ -370,7 +371,7 @@ module syg_regs (
   // sources are reset for longer than they take to fill.
   always_ff @(posedge clk) begin
     status_q <= {stat_draining, stat_bist_busy, stat_clearing, stat_ready};
-    event_q <= {count_pass, count_rst_invalid, count_rst_valid, count_synack, count_listed, count_out, count_in};
+    event_q <= {count_rst_prev, count_pass, count_rst_invalid, count_rst_valid, count_synack, count_listed, count_out, count_in};
     evict_q <= count_evict;
     expire_q <= count_expire;
   end
@@ -396,6 +397,7 @@ module syg_regs (
       end
       counter[7] <= counter[7] + {29'd0, evict_sum};
       counter[8] <= counter[8] + {25'd0, expire_sum};
+      counter[9] <= counter[9] + {31'd0, event_q[7]};
     end
   end
 

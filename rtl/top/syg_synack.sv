@@ -27,6 +27,7 @@ module syg_synack (
   output logic         count_listed,
   output logic         count_synack,
   output logic         count_rst_valid,
+  output logic         count_rst_prev,
   output logic         count_rst_invalid,
   output logic         count_pass,
   output logic         empty
@@ -74,6 +75,7 @@ module syg_synack (
   logic [8:1][1:0]   pkt_class;
   logic [8:1]        hit;
   logic [8:2]        check;
+  logic [8:2]        previous;
   logic [9:1][5:0]   epoch;
   logic [9:1][383:0] desc;
 
@@ -217,6 +219,7 @@ module syg_synack (
     hit <= {hit[7:1], read_hit};
     check <= {check[7:2], ((epoch[1] == sampled_epoch) | (epoch[1] == sampled_epoch - 6'd1))
                           & sampled_loaded[epoch[1][0]]};
+    previous <= {previous[7:2], epoch[1] == sampled_epoch - 6'd1};
     epoch <= {epoch[8:1], entry_epoch};
     desc <= {desc[8:1], read_q};
   end
@@ -247,10 +250,12 @@ module syg_synack (
   logic [25:0] hash_q;
   logic        replace;
   logic [7:0]  verdict;
+  logic        verdict_previous;
 
   // Decide the verdict a stage early, so that the last stage only selects
   always_ff @(posedge stage_clk) begin
     replace <= (pkt_class[8] == CLASS_SYN) & !hit[8];
+    verdict_previous <= previous[8];
     case (pkt_class[8])
       CLASS_OTHER: verdict <= FWD_OTHER;
       CLASS_TCP: verdict <= FWD_TCP;
@@ -356,13 +361,14 @@ module syg_synack (
     skid_verdict <= egress_verdict;
   end
 
-  // Count the verdicts and deliveries
+  // Count the verdicts and deliveries, and the valid RSTs that echo the epoch before the sampled one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_out <= 1'b0;
       count_listed <= 1'b0;
       count_synack <= 1'b0;
       count_rst_valid <= 1'b0;
+      count_rst_prev <= 1'b0;
       count_rst_invalid <= 1'b0;
       count_pass <= 1'b0;
     end else begin
@@ -370,6 +376,7 @@ module syg_synack (
       count_listed <= take & (verdict == FWD_LISTED);
       count_synack <= take & (verdict == REPLY_SYNACK);
       count_rst_valid <= take & (verdict == DROP_RST);
+      count_rst_prev <= take & (verdict == DROP_RST) & verdict_previous;
       count_rst_invalid <= take & (verdict == FWD_RST);
       count_pass <= take & ((verdict == FWD_OTHER) | (verdict == FWD_TCP));
     end

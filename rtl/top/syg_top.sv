@@ -73,6 +73,7 @@ module syg_top (
   logic        count_listed;
   logic        count_synack;
   logic        count_rst_valid;
+  logic        count_rst_prev;
   logic        count_rst_invalid;
   logic        count_pass;
 
@@ -239,6 +240,7 @@ module syg_top (
     .count_listed       (count_listed),
     .count_synack       (count_synack),
     .count_rst_valid    (count_rst_valid),
+    .count_rst_prev     (count_rst_prev),
     .count_rst_invalid  (count_rst_invalid),
     .count_pass         (count_pass),
     .count_evict        (link_evict),
@@ -420,6 +422,7 @@ module syg_top (
     .count_listed     (count_listed),
     .count_synack     (count_synack),
     .count_rst_valid  (count_rst_valid),
+    .count_rst_prev   (count_rst_prev),
     .count_rst_invalid(count_rst_invalid),
     .count_pass       (count_pass),
     .empty            (egress_idle)
