@@ -55,3 +55,9 @@ needs = ["build/syg_bank/final.v", "build/syg_bank/final.spef", "build/syg_top/f
 name = "rst_prev_counts_every_valid"
 patch = "tests/faults/rst_prev_counts_every_valid.patch"
 fails = "bench"
+
+# accept_enable ignores the clear request, so in_ready is high for one cycle after ENABLE is set.
+[[fault]]
+name = "enable_ready_pulse"
+patch = "tests/faults/enable_ready_pulse.patch"
+fails = "bench"

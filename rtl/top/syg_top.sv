@@ -305,7 +305,8 @@ module syg_top (
     end
   end
 
-  assign accept_enable = cfg_enable & cfg_keys_ready & (hold_wait == 4'd0) & !accept_hold;
+  // Close at the clear request itself, because hold_wait takes it only at the next edge
+  assign accept_enable = cfg_enable & cfg_keys_ready & (hold_wait == 4'd0) & !accept_hold & !cfg_clear;
 
   // Show a clear from its request on, before the banks report busy
   always_ff @(posedge clk) begin
@@ -317,7 +318,7 @@ module syg_top (
   end
 
   // Banks are busy with their own March tests while the sequence runs, which is not a clear
-  assign clearing = ((link_busy != 4'd0) & !bist_running) | (clear_start != 4'd0);
+  assign clearing = ((link_busy != 4'd0) & !bist_running) | (clear_start != 4'd0) | cfg_clear;
 
   // Ingress, buffer, crossbar and egress
   syg_ingress u_ingress (
