@@ -119,8 +119,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n trst_n
 set_false_path -hold -from [get_ports {rst_n axi_rst_n trst_n}]
 
 # TAP and core crossings
-# MBIST start and status cross between tck and core_clk through two-flop synchronizers. The bound keeps each
-# crossing within one core period, and hold is meaningless between unrelated clocks.
+# MBIST start and status cross between tck and core_clk through two-flop synchronizers. The start leaves the
+# TAP on the falling edge of tck. The bound keeps each crossing within one core period, and hold is
+# meaningless between unrelated clocks.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

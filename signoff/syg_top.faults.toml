@@ -61,3 +61,9 @@ fails = "bench"
 name = "enable_ready_pulse"
 patch = "tests/faults/enable_ready_pulse.patch"
 fails = "bench"
+
+# The self-test start leaves the TAP at the rising edge that leaves Update-DR.
+[[fault]]
+name = "mbist_start_rising_edge"
+patch = "tests/faults/mbist_start_rising_edge.patch"
+fails = "bench"

@@ -135,8 +135,9 @@ module syg_tap #(
     end
   end
 
-  // Pulse the start from Update-DR
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Pulse the start from the falling edge in Update-DR, as 1149.1 updates. The core then clears done
+  // within half a tck period, before the first status flop samples it on the way to the next Capture-DR.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;
     end else begin

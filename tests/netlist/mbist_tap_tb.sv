@@ -199,6 +199,35 @@ module mbist_tap_tb;
     judge(data[1] === 1'b0, "busy low once done");
     judge(data[27:2] === expected_fail, $sformatf("fail bits %b, expected %b", data[27:2], expected_fail));
 
+    // Start again with done still set, and go from Update-DR straight to Select-DR, Capture-DR and
+    // Shift-DR. That capture must show done low.
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_step(i == MBIST_BITS - 1, i == 0, bit_out);
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_step(i == MBIST_BITS - 1, 1'b0, bit_out);
+      data[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    judge(data[0] === 1'b0, $sformatf("capture straight after the restart shows done %b, expected 0", data[0]));
+
+    polls = 0;
+    do begin
+      tap_idle(POLL_GAP);
+      tap_dr(MBIST_BITS, 32'd0, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < POLL_LIMIT);
+    judge(data[0] === 1'b1 && data[27:2] === expected_fail,
+          $sformatf("second test done %b, fail bits %b, expected %b", data[0], data[27:2], expected_fail));
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "mbist: %0d checks failed", failed);
