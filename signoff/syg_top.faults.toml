@@ -67,3 +67,11 @@ fails = "bench"
 name = "mbist_start_rising_edge"
 patch = "tests/faults/mbist_start_rising_edge.patch"
 fails = "bench"
+
+# Memory test through the TAP on RTL
+# rst_n clears the fail bits with done, so a capture just after a core reset reads a broken macro as intact.
+[[fault]]
+name = "mbist_fail_reset"
+patch = "tests/faults/mbist_fail_reset.patch"
+command = "make mbist-tap-rtl MBIST_BROKEN_RTL=19"
+says = "expected done 1 and 00000010000000000000000000: FAIL"

@@ -88,7 +88,6 @@ module syg_mbist_seq (
       buffer_reset <= 1'b0;
       mbist_done <= 1'b0;
       mbist_busy <= 1'b0;
-      mbist_fail <= 26'd0;
     end else begin
       bist_start <= 1'b0;
       buffer_reset <= 1'b0;
@@ -117,7 +116,6 @@ module syg_mbist_seq (
           if (all_done) begin
             state <= FINISH;
             settle_count <= 4'd0;
-            mbist_fail <= fail_q;
             buffer_reset <= 1'b1;
           end
         end
@@ -145,6 +143,14 @@ module syg_mbist_seq (
           end
         end
       endcase
+    end
+  end
+
+  // Keep the fail bits of the last test through a core reset, which clears done alone. The TAP reads
+  // them while its synchronized done is high, up to two tck edges after the reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == RUN) && all_done) begin
+      mbist_fail <= fail_q;
     end
   end
 

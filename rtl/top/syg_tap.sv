@@ -108,8 +108,8 @@ module syg_tap #(
     .sync_out({busy_sync, done_sync})
   );
 
-  // Read the fail bits only while the synchronized done is high, because they hold still from
-  // before done rises until the next test ends.
+  // Read the fail bits only while the synchronized done is high. They are loaded before done rises
+  // and hold through a core reset until the next test ends, so they are still while done_sync is high.
   assign fail_qualified = done_sync ? mbist_fail : 26'd0;
 
   // Share one shift register among the data registers

@@ -228,6 +228,28 @@ module mbist_tap_tb;
     judge(data[0] === 1'b1 && data[27:2] === expected_fail,
           $sformatf("second test done %b, fail bits %b, expected %b", data[0], data[27:2], expected_fail));
 
+    // Assert rst_n just after the edge that enters Select-DR, so that the core clears done while the
+    // TAP's synchronized done still reads high at the capture two edges later. That capture must show
+    // the fail bits of the test that set done.
+    tap_step(1'b1, 1'b0, bit_out);
+    #(1.0);
+    rst_n = 1'b0;
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_step(i == MBIST_BITS - 1, 1'b0, bit_out);
+      data[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    judge(data[0] === 1'b1 && data[27:2] === expected_fail,
+          $sformatf("capture across rst_n shows done %b, fail bits %b, expected done 1 and %b", data[0],
+                    data[27:2], expected_fail));
+    @(negedge clk);
+    rst_n = 1'b1;
+    tap_dr(MBIST_BITS, 32'd0, data);
+    judge(data[27:0] === 28'd0, $sformatf("capture after rst_n reads %h, expected 0", data[27:0]));
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "mbist: %0d checks failed", failed);
