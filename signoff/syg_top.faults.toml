@@ -62,10 +62,10 @@ name = "enable_ready_pulse"
 patch = "tests/faults/enable_ready_pulse.patch"
 fails = "bench"
 
-# The self-test start leaves the TAP at the rising edge that leaves Update-DR.
+# The TAP shows the last test's done to the captures straight after a start.
 [[fault]]
-name = "mbist_start_rising_edge"
-patch = "tests/faults/mbist_start_rising_edge.patch"
+name = "mbist_done_unmasked"
+patch = "tests/faults/mbist_done_unmasked.patch"
 fails = "bench"
 
 # Memory test through the TAP on RTL

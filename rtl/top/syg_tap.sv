@@ -45,6 +45,9 @@ module syg_tap #(
   logic        done_sync;
   logic        busy_sync;
   logic [25:0] fail_qualified;
+  logic        start_wait;
+  logic        done_seen;
+  logic        busy_seen;
   logic        shift_out;
 
   // Follow TMS
@@ -108,9 +111,25 @@ module syg_tap #(
     .sync_out({busy_sync, done_sync})
   );
 
-  // Read the fail bits only while the synchronized done is high. They are loaded before done rises
-  // and hold through a core reset until the next test ends, so they are still while done_sync is high.
-  assign fail_qualified = done_sync ? mbist_fail : 26'd0;
+  // Hide the last test's done from a start until the synchronized done has fallen, so that no capture
+  // depends on how fast the core answers the start
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_wait <= 1'b0;
+    end else if ((state == UPDATE_DR) && select_mbist && dr_shift[0]) begin
+      start_wait <= 1'b1;
+    end else if (!done_sync) begin
+      start_wait <= 1'b0;
+    end
+  end
+
+  // Read busy only without done, since the two cross on separate flops and can arrive an edge apart
+  assign done_seen = done_sync && !start_wait;
+  assign busy_seen = busy_sync && !done_sync;
+
+  // Read the fail bits only while done is seen. They are loaded before done rises and hold through a
+  // core reset until the next test ends, and a start hides them until done has fallen.
+  assign fail_qualified = done_seen ? mbist_fail : 26'd0;
 
   // Share one shift register among the data registers
   always_ff @(posedge tck or negedge trst_n) begin
@@ -120,7 +139,7 @@ module syg_tap #(
       if (select_idcode) begin
         dr_shift <= IDCODE;
       end else if (select_mbist) begin
-        dr_shift <= {4'd0, fail_qualified, busy_sync, done_sync};
+        dr_shift <= {4'd0, fail_qualified, busy_seen, done_seen};
       end else begin
         dr_shift <= 32'd0;
       end
