@@ -423,9 +423,11 @@ bits, with k0 = bits [31:0] (key bytes 0 to 3) and k1 = bits [63:32] (key
 bytes 4 to 7). Note that h is taken from the output word, not from the byte
 string that the reference implementation writes out.
 
-A SYN that misses gets a SYN-ACK whose cookie uses the current epoch. An RST
-is checked with e = ``seq[31:26]``. It is valid when all of the following
-hold:
+A SYN that misses gets a SYN-ACK whose cookie uses the current epoch. This
+holds also when the slot that it sampled is unloaded. The cookie then uses the
+key that the slot holds, and no RST checks against it while the slot stays
+unloaded. An RST is checked with e = ``seq[31:26]``. It is valid when all of
+the following hold:
 
 * e equals the current epoch or the current epoch minus 1 (mod 64),
 * slot e[0] is loaded,
@@ -496,7 +498,10 @@ cookie key of the current epoch's slot are loaded and ``ENABLE`` is set.
 Toeplitz key
    ``TOEPLITZ_LOADED`` is set once all three key words have been written since
    ``rst_n``, and only ``rst_n`` clears it. A write of a key word while
-   ``ENABLE`` is 1 is refused with SLVERR and changes nothing.
+   ``ENABLE`` is 1 is refused with SLVERR and changes nothing. Write the key
+   only when no descriptor is left in the guard (Troon-SYG integration notes,
+   section Bringing up the guard). Until then, the insert of an RST still in
+   the guard can use the new key or a mix of old and new words.
 
 Cookie key staging
    ``COOKIE_KEY_LO`` and ``COOKIE_KEY_HI`` write a 64-bit staging register,
@@ -521,9 +526,10 @@ check until the next rotation. An ``EPOCH`` write without a staged key leaves
 the current slot unloaded, so ``in_ready`` falls.
 
 A write that sets ``ENABLE`` from 0 to 1 starts a clear of every way in the
-four banks. ``in_ready`` rises after the clear once both keys are loaded.
-Clearing ``ENABLE`` lowers ``in_ready``. Descriptors already taken leave
-normally with their verdicts, and the inserts of their RSTs are performed.
+four banks. ``in_ready`` stays low from the write until the clear has ended,
+and then rises once both keys are loaded. Clearing ``ENABLE`` lowers
+``in_ready``. Descriptors already taken leave normally with their verdicts,
+and the inserts of their RSTs are performed.
 
 
 Aging
@@ -531,7 +537,8 @@ Aging
 
 The age time ``now`` is 8 bits, runs from 1 to 255 and is 1 after ``rst_n``.
 It advances once every ``AGE_PERIOD`` core cycles and goes from 255 to 1,
-never to 0. After a write of ``AGE_PERIOD``, the next advance comes at most
+never to 0. The first advance after ``rst_n`` comes ``AGE_PERIOD`` + 1 rising
+edges after the core's internal reset falls. After a write of ``AGE_PERIOD``, the next advance comes at most
 the new period later. A way holds a 32-bit tag and an 8-bit stamp, and stamp 0
 means empty. For a stamp s that is not 0:
 
@@ -688,14 +695,20 @@ after ``rst_n`` it shows ``CLEARING`` while the banks empty their ways.
 ``READY`` is high while the guard takes
 traffic apart from flow control: ``ENABLE`` is set, both keys are loaded, and
 no clear, self-test or core reset is in progress. ``CLEARING`` is high while
-the banks empty their ways. ``BIST_BUSY`` is high from a self-test's start
-until its March tests end, and ``DRAINING`` is high during the first part of
-that time, while the guard empties its buffer and queues.
+the banks empty their ways. After a write that sets ``ENABLE`` from 0 to 1, a
+read taken after the write's response shows ``CLEARING`` until the clear has
+ended. ``READY`` and ``in_ready`` rise 15 cycles after ``CLEARING`` falls. ``BIST_BUSY`` is
+high from a self-test's start until its March tests end, and ``DRAINING`` is
+high during the first part of that time, while the guard empties its buffer
+and queues.
 
 Counters are 32 bits wide and wrap. ``CNT_EVICT`` and ``CNT_EXPIRE`` add the
 events of all four banks in the same cycle. A verdict counter counts its
 descriptor no earlier than the verdict is decided and no later than its
-transfer on ``out_*``. When no descriptor is in the guard, ``CNT_IN`` equals
+transfer on ``out_*``. A read of a counter returns its value at the edge at
+which the read's address is taken. ``CNT_IN`` and ``CNT_OUT`` then include
+every transfer before that edge, and that edge is the read's time in the
+window rule. When no descriptor is in the guard, ``CNT_IN`` equals
 ``CNT_OUT``, and ``CNT_OUT`` equals the sum of ``CNT_LISTED``,
 ``CNT_SYNACK``, ``CNT_RST_VALID``, ``CNT_RST_INVALID`` and ``CNT_PASS``.
 
@@ -721,7 +734,7 @@ The register map differs between design versions only in ``ID`` and
    * - release 1.1
      - 0x5359_4701
      - unlisted, reads 0
-   * - release 1.2 (the rst_prev ECO)
+   * - releases 1.2 and 1.3
      - 0x5359_4702
      - ``CNT_RST_PREV``
 
@@ -731,9 +744,11 @@ Register access
 
 The slave serves one access at a time. A write needs its address and its data,
 which may arrive in either order, and the slave takes them in the same cycle
-once both are valid. When a write and a read are both waiting, the write is
-served first. The next access is taken only after the response of the previous
-one has been accepted.
+once both are valid. At an edge at which the slave is idle, it chooses a write
+whose address and data are both valid, or otherwise a valid read. It takes the
+chosen access at the next edge, even if an access of the other kind has
+arrived by then. The next access is taken only after the response of the
+previous one has been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -760,7 +775,10 @@ Only the bytes whose ``s_axi_wstrb`` bit is set are written, and the other
 bytes keep their old value. A key word or ``EPOCH`` written with some or all
 strobes low is still a write in the sense of section Keys, epoch and enable.
 ``bvalid`` and ``rvalid`` stay high, with their response and
-data, until they are accepted.
+data, until they are accepted. A write takes effect in the core no later than
+the edge at which ``bvalid`` rises. Where it clears ``ENABLE``, ``in_ready`` is
+low from that edge on, and where it unloads the current slot, from the next
+edge on.
 
 
 Resets
@@ -799,8 +817,10 @@ the value after the reset and a write takes effect after it.
    * - ``rst_n``
      - Every core register takes the value in section Registers. The buffer
        and queues empty, both key slots, the Toeplitz key and the staging
-       record are unloaded, and a running self-test stops with its status
-       cleared. After release the banks clear every way.
+       record are unloaded, and a running self-test stops with done and busy
+       cleared. The fail bits of the last test are kept, and they are
+       captured as 0 while the captured done is 0 (section Test access
+       port). After release the banks clear every way.
      - The AXI protocol logic keeps its ready outputs low until the core is
        out of reset, and then serves waiting accesses. The TAP is left alone.
    * - ``axi_rst_n``
@@ -850,8 +870,13 @@ is 0 otherwise, since the pin has no third state. The instruction register has
 
 In Capture-DR the ``MBIST`` register loads ``{fail[25:0], busy, done}``, so
 bit 0 is done and bit 1 is busy. An Update-DR with bit 0 set starts the
-self-test. A start is ignored while a test is busy or the core is in reset. The
-fail bits are valid while done is 1, and each belongs to one macro:
+self-test, and the start leaves the TAP at the falling edge of ``tck`` in
+Update-DR. A start is ignored while a test is busy or the core is in reset.
+From that Update-DR on, every Capture-DR loads done 0 until the test has
+ended, including the first one, reached through Select-DR-Scan, whatever the
+speed and duty cycle of either clock. Busy loads as 1 only while done is 0.
+The fail bits load as 0 with done 0, and with done 1 they hold the result of
+the test that set done, one bit for each macro:
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +898,12 @@ A start takes the guard through these steps:
 5. Traffic resumes if the guard is enabled.
 
 The tables are empty after a self-test, so every source must authenticate
-again. The done bit stays high until the next start or ``rst_n``.
+again. The done bit stays high until the next start or ``rst_n``. A
+Capture-DR at one of the first three rising edges of ``tck`` after ``rst_n``
+falls can still load done 1 with the fail bits of the test that set it.
+Later ones load done 0, busy 0 and fail bits 0 until the next start. A
+``trst_n`` within one ``tck`` period after the starting Update-DR can cancel
+the start, and the test must then be started again.
 
 
 Bank partition
@@ -993,6 +1023,9 @@ Each ``LOOKUP`` and ``INSERT`` takes effect atomically, in request order:
   victim takes the tag and stamp ``now``, and ``stat_evict`` pulses when it
   was live.
 
+When two live ways hold the tag, which can happen only after ``LIFETIME`` has
+been raised, the lowest-numbered of them is the hit and the one refreshed.
+
 The sweep visits one bucket every ``cfg_sweep_period`` cycles, from bucket 0
 to 255 and round again, and empties the expired ways of that bucket. The bank
 places its visits between requests as it chooses. Under any traffic every
@@ -1024,8 +1057,11 @@ resource, or says that the order between them is free.
      - Outcome
    * - two requests of one bucket in consecutive cycles
      - Each sees the effect of the one before it. Two inserts of different
-       tags into a full bucket replace two different ways, the oldest and
-       then the next oldest. Two inserts of one tag leave a single way.
+       tags into a full bucket each replace the victim that the rule of
+       section Bank partition gives after the one before. When every way
+       then has age 0, the second replaces the lowest-numbered way, which
+       can be the way that the first one replaced. Two inserts of one tag
+       leave a single way.
    * - an insert and a lookup of the same source in one bank
      - Request order decides. A lookup behind the insert hits, and one ahead
        of it does not.
