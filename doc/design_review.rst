@@ -694,8 +694,8 @@ jump of the epoch. The figures in the last column come from the ECO's build
        that ``CNT_RST_PREV`` and ``CNT_RST_VALID`` rise by the same count
        (11 of 64 sampled epoch 13). All three wrong designs now fail the
        run, and a control patch that changes nothing makes the target fail.
-     - ``make eco-wrong-designs`` (``eco/rst_prev/wrong/``); bench run
-       ``test=cookie,then=rst_prev`` in sign-off; ``make bench-eco``
+     - ``make bench-wrong-designs`` (``tests/cases/rst_prev_wrong/``);
+       bench run ``test=cookie,then=rst_prev`` in sign-off
    * - 19
      - A new flop on a leaf of the wrong tree miscounts whenever the
        egress stalls, and equivalence would see it only after routing.
@@ -767,3 +767,92 @@ jump of the epoch. The figures in the last column come from the ECO's build
      - The ECO record gives slack per mode beside release 1.1's. Only one
        output path ends worse, by 1.2 ps at FF.
      - sign-off ``slack``
+
+
+Review of the test-port repairs
+===============================
+
+Before release 1.3 the repaired plan was read against the requirements alone:
+``in_ready`` held low from a write that sets ``ENABLE`` until the clear has
+ended, the self-test start launched at the falling edge of ``tck`` in
+Update-DR, and the fail bits kept through ``rst_n`` and read only while the
+synchronized done is high. The review found no fault in the first. It worked
+the ``ENABLE`` write against ``bvalid``, a write during a self-test, a second
+start during a test and during the clear after it, ``rst_n`` during the start
+pulse, Pause-DR and Exit2-DR paths, the other instructions, scan and four-state
+start-up. Its failing cases were run in a scratch model of the TAP and the
+sequencer with crossing delays inside the 943 ps bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 28
+     - At 50 MHz with 16 ns high and 4 ns low, or with the core clock
+       below about 450 MHz, done reaches the TAP's first status flop after
+       the rising edge that follows the start, and the first capture after
+       the start reads the previous test's done and fail bits.
+     - moderate
+     - The TAP sets a flag with the start and captures done and the fail
+       bits as 0 until the synchronized done has fallen, so no capture
+       depends on the clocks' speeds or duty cycle.
+     - bench run ``test=tap`` (restart at 18 ns high and 2 ns low);
+       planted fault ``mbist_done_unmasked``
+   * - 29
+     - Done and busy change on one core edge but cross on separate flops.
+       A ``tck`` edge between their arrivals captures done 1 with busy 1,
+       which fails a good part under the pass rule.
+     - moderate
+     - Busy is captured as 1 only while the synchronized done is 0.
+     - argument only; a zero-delay simulation cannot show the skew
+   * - 30
+     - Release 1.3 keeps ID and IDCODE, so a program that goes straight to
+       the capture misreads a release 1.2 part.
+     - moderate
+     - Kept, because the repairs add no register. The integration notes
+       tell a program for all releases to spend one ``tck`` cycle in
+       Run-Test/Idle before the first capture.
+     - documents only
+   * - 31
+     - With ``rst_n`` falling just before a rising edge of ``tck``, the
+       capture at the third rising edge still reads done 1, against the
+       stated window of two edges.
+     - minor
+     - The window is stated as the first three rising edges after ``rst_n``
+       falls.
+     - memory test through the TAP (capture across ``rst_n``)
+   * - 32
+     - With a very slow ``tck``, a test can end and load new fail bits
+       while the synchronized done still shows the last test, so the
+       crossing's reason was untrue, though no capture could fall there.
+     - minor
+     - The flag of row 28 hides the fail bits from the start until done
+       has fallen, and the crossing entry gives that reason.
+     - sign-off ``crossings``
+   * - 33
+     - ``trst_n`` just after the starting Update-DR cuts the start pulse,
+       and the core may or may not take it.
+     - minor
+     - The interface says that such a start can be cancelled and must be
+       repeated.
+     - documents only
+   * - 34
+     - After a clear, ``READY`` rises 15 cycles after ``CLEARING`` falls, so
+       a read can show neither, and the rule for ``CLEARING`` named a cycle
+       that no read can see.
+     - minor
+     - The interface gives the 15 cycles and states ``CLEARING`` as what a
+       read after the write's response returns.
+     - bench run ``test=enable``
+   * - 35
+     - A start lost to a core reset, or given after scan without a core
+       reset, leaves the tester polling for ever.
+     - minor
+     - The integration notes ask for a core reset after scan and give a
+       20 us time-out after which the test is started again.
+     - documents only

@@ -384,8 +384,8 @@ Use a fresh key at every rotation, because the epoch number wraps after 64
 rotations. Never write ``EPOCH`` without staging both key words first, since
 that unloads the current slot and stops traffic.
 
-With release 1.2 you can judge when the next rotation is safe from
-``CNT_RST_PREV``, which counts the valid RSTs that echo the previous epoch.
+You can judge when the next rotation is safe from ``CNT_RST_PREV``, which
+counts the valid RSTs that echo the previous epoch.
 Read it at a fixed interval after a rotation, and rotate again once it has
 stopped rising or once your longest handshake time has passed. Each replayed
 RST counts again, so a client that repeats its RST keeps the counter rising,
@@ -419,30 +419,64 @@ addresses and send the frame back out of the port that it came from.
 Design versions
 ===============
 
-Release 1.2 is release 1.1 with one functional ECO on the routed top. Read
-``ID`` to tell them apart.
+Every release has the same ports. The register maps differ only as given in
+the Troon-SYG interface, section Registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 12 11 13 15 49
 
    * - Design
+     - Commit
      - ``ID``
-     - Changes
+     - IDCODE
+     - Contents
    * - release 1.1
+     - 8a0d313
      - 0x5359_4701
-     - the released design
+     - 32'h1535_9001
+     - the released design, with offset 0x64 unlisted (reads 0)
    * - release 1.2
+     - d8d842f
      - 0x5359_4702
-     - ``CNT_RST_PREV`` at 0x64, which reads 0 in release 1.1
+     - 32'h1535_9001
+     - the routed top of release 1.1 with one functional ECO, which adds
+       ``CNT_RST_PREV`` at 0x64
+   * - release 1.3
+     -
+     - 0x5359_4702
+     - 32'h1535_9001
+     - a new layout of the top from RTL that contains ``CNT_RST_PREV``
 
-The ECO leaves alone the ports, the pins, the outline and the LEF abstract,
-the partitions and their views, the power grid and the bump array, and the
-clock tree. The top's netlist, GDS, parasitics and Liberty views are new, and
-so is the chain order file, because the 42 new flops are stitched into the
-chains nearest them. Generate the production patterns of release 1.2 from its
-own chain order file. The TAP's IDCODE is unchanged (32'h1535_9001), so a
-tester cannot tell the two releases apart through the TAP.
+Neither software nor a tester can tell release 1.3 from release 1.2 by ``ID``
+or IDCODE. The partitions of release 1.3 are built from the same RTL and flow
+as in releases 1.1 and 1.2, and its top is laid out by the same floorplan, pin
+and power grid scripts and settings. The cells, placement, clock tree and
+routing of its top are new, and so are the netlist, GDS, parasitics, Liberty
+views and chain order file. Generate the production patterns of release 1.3
+from its own chain order file.
+
+Releases 1.1 and 1.2 behave differently from the Troon-SYG interface as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Releases 1.1 and 1.2
+   * - ``CTRL`` write that sets ``ENABLE`` from 0 to 1
+     - ``in_ready`` is high for one core cycle at the start of the clear,
+       and a descriptor offered then is taken and waits for the clear.
+   * - Capture-DR straight after the Update-DR that starts a self-test,
+       through Select-DR-Scan
+     - It can load done 1 from the previous test, because the start leaves
+       the TAP at the rising edge of ``tck`` that ends Update-DR. One
+       ``tck`` cycle in Run-Test/Idle before the capture avoids this.
+   * - Capture-DR at one of the first three rising edges of ``tck`` after
+       ``rst_n`` falls
+     - It can load done 1 with every fail bit 0, whatever that test found,
+       because ``rst_n`` also clears the fail bits.
 
 
 Production test
@@ -719,17 +753,28 @@ done is 1 and its fail bit is 0, and the block passes when done is 1, busy is
 0 and bits 27:2 are all 0. To run the test:
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, with all three clocks running and
-   ``rst_n`` and ``axi_rst_n`` high.
+   ``rst_n`` and ``axi_rst_n`` high. After a scan test, pulse ``rst_n`` first,
+   because scan leaves the sequence in an arbitrary state.
 2. Reset the TAP, by ``trst_n`` with ``tms`` high or by five ``tck`` cycles
    with ``tms`` high. You may read the IDCODE now.
 3. Load the instruction 4'b1000 (``MBIST``).
 4. Shift the 28 bits of the data register with bit 0 set. Update-DR starts
-   the test.
+   the test at the falling edge of ``tck``.
 5. Keep ``out_ready`` high, so that the guard can drain the descriptors that
    it holds.
 6. Capture and shift the register with bit 0 clear until done is 1, then
-   read busy and the fail bits. A shift with bit 0 set would start a new test
-   once this one is done.
+   read busy and the fail bits. You may go straight from the starting
+   Update-DR to the first capture, because every capture reads done 0 until
+   this test has ended. A shift with bit 0 set would start a new test once
+   this one is done. The test takes about 5 us at core speed. If done is
+   still 0 after 20 us, pulse ``rst_n`` and start again.
+
+A program that must also serve releases 1.1 and 1.2 spends one ``tck`` cycle
+in Run-Test/Idle between the starting Update-DR and the first capture.
+
+A core reset stops a running test, and you must then start it again. A
+capture at one of the first three rising edges of ``tck`` after ``rst_n``
+falls can still read done 1 with the fail bits of the last test that ended.
 
 The guard first stops taking descriptors and drains, and then each engine
 walks its macro. Each March C- element makes one access per word, two for the

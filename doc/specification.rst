@@ -486,11 +486,14 @@ slave takes in reset, so the first request after the release is a real one.
 Otherwise a reset of the slave alone could look to the core like a new
 request and cause a register access and a response that nobody asked for.
 
-``tck`` is asynchronous to both. The self-test start crosses into
-``core_clk`` through two flops and an edge detector, and done and busy cross
-back through two flops each, with the fail bits sampled only while the
-synchronized done is high. Each crossing keeps a maximum-delay bound with its
-reason in the constraints.
+``tck`` is asynchronous to both. The self-test start leaves the TAP on the
+falling edge of ``tck`` in Update-DR and crosses into ``core_clk`` through two
+flops and an edge detector. Done and busy cross back through two flops each.
+The fail bits pass into the TAP only while the synchronized done is high and
+no start is pending. They are loaded before done rises and kept through a
+core reset until the next test ends, so they are still whenever they pass.
+Each crossing keeps a maximum-delay bound with its reason in the
+constraints.
 
 Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
 The clock uncertainty is 30 ps for setup and 8 ps for hold. No multicycle or
@@ -642,6 +645,22 @@ pointers reset before traffic resumes. A core reset never restarts a test,
 because the edge detector's history flop follows the synchronized start level
 during reset. A start that arrives while a test is busy or the core is in
 reset is ignored.
+
+The start pulse is launched at the falling edge of ``tck`` in Update-DR, as
+IEEE 1149.1 updates a data register. The synchronized done still shows the
+last test for two or three rising edges after that, and longer with a short
+low phase of ``tck`` or a slow core clock. The TAP therefore sets a flag with
+the start and captures done and the fail bits as 0 until the synchronized
+done has fallen. Every capture after a start then reads done 0 until the test
+has ended, whatever the speed of either clock. Done and busy change on the
+same core edge but cross on separate flops, so busy is captured as 1 only
+while the synchronized done is 0.
+
+A core reset clears done and busy and stops a test. The fail bits have no
+reset. They are loaded one core cycle before done rises and are kept until
+the next test ends, so a capture in the first three ``tck`` edges after a core
+reset, while the synchronized done still reads 1, shows the fail bits of the
+test that set done.
 
 
 Floorplan
@@ -1002,47 +1021,22 @@ partitions, so the grid keeps release 1.0's M7 pitch. Sign-off's drop on the
 routed top is the verdict; its figures are in the release record.
 
 
-Release 1.2 ECO
-===============
+Previous-epoch RST count
+========================
 
-Release 1.2 adds ``CNT_RST_PREV`` (offset 0x64) and reads ``ID`` as
-0x5359_4702. The counter shows software how many valid RSTs still echo the
-previous epoch, so that it can judge when a second rotation is safe. The
-change is made as an ECO on release 1.1's routed top, and the partitions, the
-floorplan, the pins, the power grid, the clock tree and the placement of every
-unchanged cell stay as released.
+``CNT_RST_PREV`` (offset 0x64) shows software how many valid RSTs still echo
+the previous epoch, so that it can judge when a second rotation is safe. With
+it the design reads ``ID`` as 0x5359_4702.
 
 In ``syg_synack``, one bit beside the check pipeline records whether the
 echoed epoch equals the sampled epoch minus 1 (mod 64). It is taken in the
 same stage as the validity check, from the same sampled epoch, so the count
 and the verdict always agree. The bit is carried through the cookie stages to
 the verdict stage and qualifies the ``DROP_RST`` count there. ``syg_regs``
-adds the tenth counter behind its event register. The change adds 42 flops:
-``counter[9]`` (32), ``event_q[7]``, ``count_rst_prev``, ``previous[8:2]``
-(7) and ``verdict_previous``. The read multiplexer behind
-``acknowledge_rdata`` takes the new counter and the new ``ID``.
+adds the tenth counter behind its event register.
 
-The ECO is derived without hand lists. The two synthesized netlists, release
-1.1's and the patched RTL's, are compared register by register, and the
-registers that are new or whose fan-in differs have their new cones copied
-into the routed database. Register names match between the netlists and the
-layout, and gate and net names do not. The gates of the old cones that nothing
-reads afterwards are removed. The new flops are scan flops, stitched into the
-top segment nearest them and clocked from the nearest existing leaf buffer of
-their own clock: the gated stage clock of ``syg_synack`` for ``previous`` and
-``verdict_previous``, and the core clock for the rest. Every unchanged cell is
-locked while the new cells are placed, and only the nets whose pins changed
-are routed again.
-
-The 42 flops go into top segments 8, 9, 10 and 13 to 15, each beside its
-nearest scan neighbours, with no new lockup latch and no new hop over 36 um.
-The longest top segment then holds 373 flops against a mean of 362.8, and the
-longest chain 724 flops against a mean of 713.7 (1.4% over), inside the 3%
-limit. A pattern then shifts in about 7.2 us at 100 MHz.
-
-The TAP's IDCODE is not changed. Its version field stays 4'h1, so the two
-releases can be told apart only through ``ID``, and the production test
-program of release 1.2 must be generated from its own chain order file.
+The TAP's IDCODE keeps version 4'h1, so a tester tells this design from
+release 1.1 only through ``ID``.
 
 
 Budgets
