@@ -60,6 +60,8 @@ Run                 Commit         Level     Stage                WNS (ps)      
 `eco_rst_prev`_     63629ba        syg_top   ECO final [24]_      0 [15]_       0             +13.2         n/a           not recorded       not recorded  49,974        80,314
 `release_1.2`_      63629ba        syg_bank  sign-off [25]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
 `release_1.2`_      63629ba        syg_top   sign-off [26]_       0 [15]_       0             +12.9         n/a           not recorded       0             49,974        80,314
+`release_1.3`_      c2d994a        syg_bank  sign-off [27]_       +57.3         0             +9.5          0.0985        0                  0             15,861        9,446
+`release_1.3`_      c2d994a        syg_top   sign-off [28]_       0 [15]_       0             +12.3         0.0999        0 [29]_            0             48,325        80,157
 ==================  =============  ========  ===================  ============  ============  ============  ============  =================  ============  ============  ============
 
 The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.39 um in
@@ -122,6 +124,13 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
    63629ba, and in ``--release`` on release 1.2 (d8d842f) from a new build, with the same figures.
    Area is the flow's final cell and macro area; hold is sign-off's worst at FF.
 
+.. [27] The partition rebuilt from an empty build folder, with the figures of release 1.1: SIGNOFF PASS
+   in ``make signoff`` and in ``--release``.
+.. [28] A new layout of the top from the RTL of 8fb2200: SIGNOFF PASS in ``make signoff``. Area is the
+   flow's final cell and macro area, hold sign-off's worst at FF.
+.. [29] The global router's last pass left 14 tracks of overflow on 14 gcell edges and no edge short of
+   tracks (``build/syg_top/11_route.log``).
+
 .. _bank_first: bank_first.rst
 .. _top_band: top_band.rst
 .. _bank_routed: bank_routed.rst
@@ -145,3 +154,4 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 .. _release_1.1: signoff_release_1.1.rst
 .. _eco_rst_prev: eco_rst_prev.rst
 .. _release_1.2: signoff_release_1.2.rst
+.. _release_1.3: signoff_release_1.3.rst

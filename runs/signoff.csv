@@ -14,19 +14,19 @@ syg_bank,timed_endpoints,25428
 syg_bank,wire_length_um,148985
 syg_top,bench_accepted_per_kcycle,1000
 syg_top,bench_verdict_latency_cycles,27
-syg_top,cell_area_um2,7986.79
+syg_top,cell_area_um2,7858.74
 syg_top,core_area_um2,105836
 syg_top,die_area_um2,107333
-syg_top,excepted_endpoints,464
+syg_top,excepted_endpoints,468
 syg_top,exceptions,14
-syg_top,hold_slack_ns,0.012894
+syg_top,hold_slack_ns,0.012314
 syg_top,max_delays_ns,0.943
 syg_top,period_ns,0.943
-syg_top,power_mw,207.526
+syg_top,power_mw,206.964
 syg_top,setup_slack_ns,0
-syg_top,synth_cells,37643
-syg_top,timed_endpoints,99520
-syg_top,wire_length_um,437319
+syg_top,synth_cells,37669
+syg_top,timed_endpoints,99910
+syg_top,wire_length_um,436322
 syg_top_rst_prev,bench_accepted_per_kcycle,1000
 syg_top_rst_prev,bench_verdict_latency_cycles,27
 syg_top_rst_prev,cell_area_um2,8015.22
