@@ -443,7 +443,7 @@ the Troon-SYG interface, section Registers.
      - the routed top of release 1.1 with one functional ECO, which adds
        ``CNT_RST_PREV`` at 0x64
    * - release 1.3
-     -
+     - f0d823e
      - 0x5359_4702
      - 32'h1535_9001
      - a new layout of the top from RTL that contains ``CNT_RST_PREV``

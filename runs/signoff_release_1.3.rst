@@ -1,9 +1,9 @@
 Sign-off of release 1.3
 =======================
 
-Release 1.3 lays the top out again from RTL that holds release 1.2's
-``CNT_RST_PREV`` and three repairs at the top's control and test ports. Its
-RTL, tests and sign-off configuration are those of 8fb2200, and ``make
+Release 1.3 is commit f0d823e. It lays the top out again from RTL that holds
+release 1.2's ``CNT_RST_PREV`` and three repairs at the top's control and test
+ports. Its RTL, tests and sign-off configuration are those of 8fb2200, and ``make
 signoff`` ran on a clean checkout of c2d994a, which adds documents to it.
 ``make signoff`` gave SIGNOFF PASS at both levels, and the netlist tests,
 flat timing and the views passed. The partition's ``--release`` run passed.
