@@ -10,7 +10,7 @@ the design, floorplan and budgets in the Troon-SYG specification.
 
 Positions come from the layout of commit c8efb64 (flow build), whose die is
 exactly 2:1, and release 1.0 (0e6e65f) places every pin at the same position.
-Scan chains and power figures come from release 1.0. Power figures
+Power figures come from release 1.0, and the scan chains from release 1.3. Power figures
 and test results name the run that gave them. The LEF and Liberty views that
 you receive are built from the release commit, and they are the reference for
 positions and delays.
@@ -617,7 +617,7 @@ in the band beside the first flop of top segment i. It then runs through that
 segment to ``scan_out[i]``. Further lockup latches stand wherever a chain
 changes between the core and AXI clock trees and wherever two scan cells lie
 more than 40 um apart. The chains were stitched from the placement of each
-level, and the chain order of release 1.0 (0e6e65f) gives them as follows.
+level, and the chain order of release 1.3 (f0d823e) gives them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -635,13 +635,13 @@ level, and the chain order of release 1.0 (0e6e65f) gives them as follows.
      - one segment each
    * - ``syg_top``
      - 32
-     - 711 to 713
-     - 3 to 39
-     - a partition segment of 350 or 351 flops and a top segment of 361 or
-       362
+     - 712 to 714
+     - 3 to 43
+     - a partition segment of 350 or 351 flops and a top segment of 362 or
+       363
 
-The longest chain is 713 flops against a mean of 712.4, so a pattern shifts
-in 713 cycles, 7.13 us at 100 MHz. Every scan flop has only an inverted
+The longest chain is 714 flops against a mean of 713.7, so a pattern shifts
+in 714 cycles, 7.14 us at 100 MHz. Every scan flop has only an inverted
 output, so a chain with an odd number of flops delivers its data inverted at
 ``scan_out``. Lockup latches add no shift cycle.
 
