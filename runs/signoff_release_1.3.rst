@@ -166,8 +166,11 @@ Not run
 
 * The top's ``--release`` run was still running when this record was
   written (at ``ir``, 2 hours 10 minutes in, every group so far passing).
-* ``make port-slack-syg_top``, ``make exit-borrow`` and ``make -j4
-  ir-shifts`` were not run on release 1.3 before this record, so the
-  README gives release 1.1's figures for them.
+* ``make -j4 ir-shifts`` and ``make port-slack-syg_bank`` were not run on
+  release 1.3, so the README gives release 1.1's figures for them. ``make
+  port-slack-syg_top`` and ``make exit-borrow`` ran on the build of
+  ``make signoff`` after it had ended: worst descriptor input +66.2 ps and
+  output +119.3 ps at SS, largest borrow 102.3 ps at ``scan_lockup_16_68``,
+  and +45.0 ps at a flop without the borrowing latches.
 * ``make bench-seeds`` and ``make bench-wrong-designs`` were not run on
   release 1.3.
