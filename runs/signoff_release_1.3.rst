@@ -168,6 +168,8 @@ Not run
   written (at ``ir``, 2 hours 10 minutes in, every group so far passing).
 * ``make -j4 ir-shifts`` and ``make port-slack-syg_bank`` were not run on
   release 1.3, so the README gives release 1.1's figures for them. ``make
+  bump-sources-check`` passed on release 1.3's final DEF: the feed points in
+  ``signoff/syg_top.toml`` are those of its M9 straps. ``make
   port-slack-syg_top`` and ``make exit-borrow`` ran on the build of
   ``make signoff`` after it had ended: worst descriptor input +66.2 ps and
   output +119.3 ps at SS, largest borrow 102.3 ps at ``scan_lockup_16_68``,
