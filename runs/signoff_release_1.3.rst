@@ -83,8 +83,9 @@ ROUTE_THREADS=8`` for the top:
   ``runs/signoff.csv``.
 * 04:02: ``signoff run signoff/syg_top.toml --release -j 6`` on the same
   checkout and build, beside ``make signoff``.
-* 02:53 to 03:35: CI (``.ci/run`` with an empty HOME) on a clean checkout
-  of 681a215, beside the sign-off runs: 13 of 13 steps.
+* 02:53 to 03:35 and 06:19 to 07:03: CI (``.ci/run`` with an empty HOME) on
+  clean checkouts of 681a215 and 703a03a, beside the sign-off runs: 13 of 13
+  steps each.
 
 Verdicts
 --------
