@@ -126,7 +126,8 @@ The die of the partition is 92.99 x 189.27 um and that of the top 462.67 x 231.3
 
 .. [27] The partition rebuilt from an empty build folder, with the figures of release 1.1: SIGNOFF PASS
    in ``make signoff`` and in ``--release``.
-.. [28] A new layout of the top from the RTL of 8fb2200: SIGNOFF PASS in ``make signoff``. Area is the
+.. [28] A new layout of the top from the RTL of 8fb2200: SIGNOFF PASS in ``make signoff`` and in
+   ``--release``. Area is the
    flow's final cell and macro area, hold sign-off's worst at FF.
 .. [29] The global router's last pass left 14 tracks of overflow on 14 gcell edges and no edge short of
    tracks (``build/syg_top/11_route.log``).

@@ -6,8 +6,7 @@ release 1.2's ``CNT_RST_PREV`` and three repairs at the top's control and test
 ports. Its RTL, tests and sign-off configuration are those of 8fb2200, and ``make
 signoff`` ran on a clean checkout of c2d994a, which adds documents to it.
 ``make signoff`` gave SIGNOFF PASS at both levels, and the netlist tests,
-flat timing and the views passed. The partition's ``--release`` run passed.
-The top's ``--release`` run had not ended when this record was written.
+flat timing and the views passed, and ``--release`` passed at both levels.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
 The faults and their tests
@@ -81,8 +80,12 @@ ROUTE_THREADS=8`` for the top:
   pictures, whose rules go by the scripts' dates, from the same DEFs. It
   ended at 06:17 with exit status 0 and wrote the top's new figures into
   ``runs/signoff.csv``.
-* 04:02: ``signoff run signoff/syg_top.toml --release -j 6`` on the same
-  checkout and build, beside ``make signoff``.
+* 04:02 to 07:38: ``signoff run signoff/syg_top.toml --release -j 6`` on
+  the same checkout and build, beside ``make signoff``. Its ``faults`` group
+  caught the nine planted faults (the five release faults of release 1.1 and
+  the four above), and ``record`` passed against the figures that ``make
+  signoff`` had written into the checkout's ``runs/signoff.csv``, which
+  f0d823e commits.
 * 02:53 to 03:35 and 06:19 to 07:03: CI (``.ci/run`` with an empty HOME) on
   clean checkouts of 681a215 and 703a03a, beside the sign-off runs: 13 of 13
   steps each.
@@ -98,6 +101,8 @@ Verdicts
     SIGNOFF PASS syg_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
     --release, syg_bank
     SIGNOFF PASS syg_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    --release, syg_top, c2d994a
+    SIGNOFF PASS syg_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Excerpts of the top's run in ``make signoff`` (log of the run, notes
 shortened)::
@@ -165,8 +170,6 @@ in release 1.2, power is 206.96 mW against 207.56 mW, and the worst drop
 Not run
 -------
 
-* The top's ``--release`` run was still running when this record was
-  written (at ``ir``, 2 hours 10 minutes in, every group so far passing).
 * ``make -j4 ir-shifts`` and ``make port-slack-syg_bank`` were not run on
   release 1.3, so the README gives release 1.1's figures for them. ``make
   bump-sources-check`` passed on release 1.3's final DEF: the feed points in
